@@ -1,0 +1,370 @@
+Subotica-OTX specification
+==========================
+
+Subotica-OTX translates orders from Simple Binary Encoding (SBE) into FIX
+tag=value messages. It is one flat ASAP7 block clocked at 1.47 GHz with
+``LANES`` translation lanes (default 8, even, 4 to 8). Each lane owns three
+SRAM macros. The upper half of the lanes (``LANES/2`` to ``LANES-1``) sits in a
+region on the switched rail ``VDD_SW``. Everything else is on ``VDD``.
+
+An order enters on the west edge as one AXI4-Stream packet, is stored in one
+lane, is flattened, rendered and assembled there, and leaves on the east edge.
+Messages leave in the order in which they were accepted, which keeps every
+session in order. The ports and registers are given in the interface
+specification (``doc/interface.rst``).
+
+Names
+-----
+
+============================  =====================================================
+item                          name
+============================  =====================================================
+level, signoff configuration  ``otx`` (``signoff/otx.toml``)
+top module                    ``otx_top``
+sizing parameter              ``LANES`` in ``otx_pkg``
+core clock and reset          ``clk`` (0.680 ns), ``rst_n`` (active low, asynchronous)
+fabric clock and reset        ``hclk`` (1.250 ns), ``hresetn`` (active low, deasserted synchronously to ``hclk``)
+modes                         ``func``, ``upper_off`` (``VDD_SW`` off), ``shift`` (both clocks 5.0 ns)
+supplies                      ``VDD``, ``VDD_SW``, ``VSS`` (shared)
+============================  =====================================================
+
+Input format
+------------
+
+A message is one packet of 1 to 4 beats, 128 bytes at most. Bytes are in AXI
+order (byte 0 in ``tdata[7:0]``). Only the last beat may have ``tkeep`` bits
+clear, and its set bits are contiguous from bit 0. The message length ``L`` is
+the number of bytes with ``tkeep`` set. ``tuser`` is sampled on the first beat:
+the session index in bits [4:0] and MsgSeqNum in bits [36:5].
+
+Integers are little-endian. The message starts with the SBE message header.
+
+======  ====  ===========================================
+offset  size  field
+======  ====  ===========================================
+0       2     blockLength, the root block's length in bytes
+2       2     templateId
+4       2     schemaId (not used)
+6       2     version (not used)
+8       BL    root block
+======  ====  ===========================================
+
+A template may have one repeating group. Its dimension header follows the root
+block at byte ``G = 8 + blockLength``: the entry length in bytes (two bytes)
+and numInGroup (one byte). Entry ``i`` starts at byte ``G + 3 + i * entry length``.
+
+Descriptor store
+----------------
+
+Each lane holds its own copy of the descriptor store, a 256 x 128-bit SRAM. It
+is written through the control port and is not readable there.
+
+=======  ===============================================
+words    contents
+=======  ===============================================
+0-15     template directory, two 64-bit entries a word
+16-191   field descriptors, two 64-bit descriptors a word
+192-255  session text, two words a session
+=======  ===============================================
+
+A word's slot 0 is bits [63:0] and slot 1 is bits [127:64]. Directory entry
+``t`` (templateId 0 to 31) is slot ``t % 2`` of word ``t / 2``.
+
+Directory entry:
+
+=======  =================================================================
+bits     field
+=======  =================================================================
+7:0      first descriptor word of the template (16 to 191)
+8        valid
+23:16    MsgType, first character
+31:24    MsgType, second character (0 for a one-character MsgType)
+=======  =================================================================
+
+Field descriptor:
+
+=======  =================================================================
+bits     field
+=======  =================================================================
+6:0      offset in bytes, from the root block's start or the entry's start
+11:8     type (table below)
+16:12    size in bytes, for ``TEXT`` only (1 to 20)
+17       group end: last descriptor of a group entry
+18       last: last descriptor of the template
+20:19    tag length minus one (1 to 4 digits)
+55:24    tag digits in ASCII, first digit in bits [31:24]
+=======  =================================================================
+
+Bits not named are written as 0. Session ``s`` uses word ``192 + 2s`` for
+SenderCompID (tag 49) and word ``193 + 2s`` for TargetCompID (tag 56), each 16
+ASCII bytes with byte 0 in bits [7:0], ending at the first NUL byte or after 16.
+
+Field types:
+
+====  =========  ===========  =======================================
+code  type       bytes        null value
+====  =========  ===========  =======================================
+0     NONE       0            slot unused, renders nothing
+1     U8         1            0xFF
+2     U16        2            0xFFFF
+3     U32        4            0xFFFFFFFF
+4     U64        8            0xFFFFFFFFFFFFFFFF
+5     I8         1            0x80
+6     I16        2            0x8000
+7     I32        4            0x80000000
+8     I64        8            0x8000000000000000
+9     CHAR       1            0x00
+10    TEXT       size         first byte 0x00
+11    PRICE      9            mantissa 0x8000000000000000
+12    GROUP      3 (header)   none; a count of 0 renders nothing
+====  =========  ===========  =======================================
+
+Codes 13 to 15 render nothing, as NONE does. A PRICE is an int64 mantissa
+followed by an int8 exponent.
+
+Templates follow these rules, which the hardware does not check:
+
+- descriptors of the root block and of an entry are in ascending offset order;
+- a word holds at most one TEXT descriptor;
+- a GROUP descriptor is in slot 0 of its word and slot 1 of that word is NONE;
+  its entry descriptors start at the next word and end at the descriptor with
+  group end set, which also has last set (the group comes last);
+- a descriptor with last set in slot 0 ends the template, and slot 1 is ignored;
+- every field lies inside its root block or entry.
+
+Output format
+-------------
+
+A FIX message is sent as one packet. The byte sequence is::
+
+    8=FIX.4.4<SOH>9=<BodyLength><SOH><body>10=<CheckSum><SOH>
+
+where SOH is 0x01 and the body is::
+
+    35=<MsgType><SOH>49=<SenderCompID><SOH>56=<TargetCompID><SOH>34=<MsgSeqNum><SOH><fields>
+
+The fields follow in descriptor order. Each is rendered as its tag digits,
+``=``, the value and SOH, and null fields are dropped. A GROUP renders its tag
+with the entry count, then each entry's fields in descriptor order.
+Tags 49 and 56 are rendered as TEXT fields of 16 bytes and tag 35 as a TEXT
+field of its MsgType, so an empty one is dropped like a null field.
+BodyLength is the number of body bytes, from ``3`` of ``35=`` through the SOH
+before ``10=``. CheckSum is the sum of every byte from ``8=`` through that SOH,
+modulo 256, written as three digits with leading zeros.
+
+============  ==================================================================
+type          rendering
+============  ==================================================================
+U8 to U64     decimal, no leading zeros (``0`` for zero)
+I8 to I64     as unsigned, with ``-`` ahead of a negative value
+CHAR          the byte
+TEXT          the bytes up to the first NUL or ``size``
+PRICE         mantissa ``m`` and exponent ``e`` (-18 to 0): the decimal digits of
+              ``|m|``, padded with leading zeros to at least ``1 - e`` digits, a
+              point before the last ``-e`` digits, trailing fraction zeros and
+              then a bare point removed, ``-`` ahead when ``m < 0``
+============  ==================================================================
+
+Examples of PRICE: (1234500, -4) gives ``123.45``, (5, -3) gives ``0.005``,
+(-100, -2) gives ``-1``, (0, -9) gives ``0``, (42, 0) gives ``42``.
+
+Discarded messages
+------------------
+
+A message is discarded, with no output and with ``DROP_COUNT`` incremented, when
+
+- ``L`` is under 8;
+- its templateId is 32 or more, or its directory entry is not valid;
+- a root field, a dimension header or a group entry field ends past byte ``L``;
+- a group's entry length is 0 while its count is not 0;
+- a non-null PRICE has an exponent outside -18 to 0;
+- its body would exceed ``BODY_MAX`` (1,900 bytes).
+
+The last rule bounds the assembly ring whatever the descriptors hold. A
+discarded message still takes its place in the dispatch order and retires it
+without a beat.
+
+Throughput and latency
+----------------------
+
+A lane accepts an order every 48 cycles, so ``LANES`` lanes take one every
+``48 / LANES`` cycles (6 cycles with 8 lanes). The egress carries 32 bytes a
+cycle. For a 64-byte order whose FIX form fits 192 bytes, the stream is limited
+by the lanes and not by the egress. From the last ingress beat of a 64-byte
+order to its first egress beat, with ``m_axis_tready`` high and no other message
+in the way, takes at most 48 cycles.
+
+Render processes a pair of fields in at most two cycles: one pipelined
+converter per lane takes one value a cycle, so a pair of two integers or
+prices takes two cycles and a pair with one non-numeric field takes one. The
+converter's latency is at most 12 cycles. A 64-byte order of seven 64-bit
+fields and MsgSeqNum (four pairs) therefore finishes render 8 cycles after its
+first pair plus the converter latency, well inside the latency budget.
+
+Units
+-----
+
+=====================  ==========  ===================================================================
+unit                   domain      function
+=====================  ==========  ===================================================================
+dispatch               VDD         ingress skid, lane choice, ticket, broadcast bus
+ingress store          lane        12 slots of 5 words in the 64 x 256 ingress SRAM
+flatten                lane        directory, descriptors and session text, 64-byte window, two fields a cycle, group walk, checks
+render                 lane        pipelined binary-to-decimal converter, price and text formatting, tag and SOH, pair packing
+assemble               lane        running offset, placement into a 96-byte staging window, 2 KB assembly ring, BodyLength, CheckSum, header and trailer
+lane egress            lane        reads the head message one beat per request and aligns it to the header
+BIST engine            lane        march test of the lane's three SRAMs
+egress chain, merge    VDD         chain of lane beats, ticket-ordered grant, credits, output FIFO, output register
+control                VDD         AHB-Lite slave on ``hclk``, crossings, registers, descriptor writes, power state machine, BIST control
+clamps                 VDD         AND and OR cells on every signal leaving the region, driven by the clamp register
+=====================  ==========  ===================================================================
+
+Dispatch
+~~~~~~~~
+
+Dispatch takes one beat a cycle into a two-entry skid. At a first beat it
+chooses a lane round robin among lanes that are enabled, have a free slot, and
+are lower lanes or upper lanes while the power state allows dispatch to them.
+The lane number is pushed into the merge's ticket FIFO at that moment. With no
+lane eligible, ``s_axis_tready`` stays low. Every data beat goes onto the
+broadcast bus, and after the last beat one metadata transfer carries the
+session, MsgSeqNum and length, so a message of ``k`` beats holds the bus for
+``k + 1`` cycles.
+
+Ingress store
+~~~~~~~~~~~~~
+
+Slot ``n`` (0 to 11) uses words ``5n`` to ``5n + 4``: the metadata word, then up
+to four data words. The dispatch write always wins the SRAM port, and flatten's
+read waits. A queue of slot numbers in flip-flops keeps the order of arrival.
+
+Flatten
+~~~~~~~
+
+Flatten reads the metadata word and the directory entry, then walks the
+template a descriptor word a cycle. It keeps 64 bytes of the message in a
+window of two words and loads the next word when a field needs it. It checks
+every field and dimension header against ``L``, and passes two field values a
+cycle to render: the raw bytes with their type, tag and size. It emits the
+header fields (35, 49, 56, 34) first. It frees the slot when the message has
+been read.
+
+Render
+~~~~~~
+
+Render converts integers and price mantissas to decimal in a pipelined
+converter, places the decimal point, trims zeros and text, prefixes the tag and
+appends SOH. It packs the pair into one string of at most 64 bytes (each field
+at most 32) and hands it to assemble with its length.
+
+Assemble
+~~~~~~~~
+
+The running offset is a one-cycle loop: offset plus the width of the pair. The
+pair is rotated into a 96-byte staging window, and one whole word a cycle is
+written to the 64 x 256 assembly SRAM, used as a 2 KB ring. Assemble holds
+render and flatten while a second full word is pending and while lane egress
+owns the port. A message's body starts one word after its header word; once the
+body is complete, BodyLength and CheckSum are known, the trailer ``10=NNN<SOH>``
+is written after the body and the header ``8=FIX.4.4<SOH>9=N<SOH>`` is written
+right-aligned in the header word, which keeps the alignment shift at egress to
+a few values.
+
+Lane egress and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane shows ``msg_ready`` and the beat count of its head message (0 for a
+discarded one). The merge serves tickets in order. For the head ticket's lane it
+issues one beat request a cycle while it has credit, the last marked with
+``req_last``. The lane answers each request a fixed number of cycles later
+with one beat on its chain port. The chain is registered every second lane
+tile and every lane's path to the merge has the same latency, so beats of
+consecutive messages never meet. The output FIFO is as deep as the credit loop
+(12 entries or more), so the egress is never idle while a complete message
+waits. Every egress output is driven from a flip-flop at its pin.
+``m_axis_tready`` drives only the load enable of that stage and the FIFO's read
+pointer.
+
+A granted message's reads own the assembly SRAM port. Assembly waits in those
+cycles.
+
+Control
+~~~~~~~
+
+The AHB-Lite slave runs on ``hclk``. Every access to a register in the ``clk``
+domain crosses by a request and acknowledge handshake whose fields are held
+until acknowledged, and ``hreadyout`` is low meanwhile. Descriptor and session
+writes are collected in four staging registers and committed as one 128-bit
+word by a command write.
+
+Requests that meet
+------------------
+
+=================================  =================================================================
+resource                           outcome
+=================================  =================================================================
+ingress SRAM port                  the dispatch write wins, flatten's read waits a cycle
+assembly SRAM port                 a granted message's reads win, assembly holds
+descriptor SRAM port               a descriptor write is accepted only while the lane is disabled and drained, so it never meets a read; BIST owns the port while running
+control access to a lane           ERROR while the lane is off, in reset, enabled, not drained or under BIST (descriptor writes and BIST start)
+control access in core reset       ERROR for every ``clk``-domain register, a pending access too
+two AHB accesses                   AHB-Lite serializes them; the second waits on ``hreadyout``
+broadcast descriptor write         reaches every lane that is powered, disabled, drained and not under BIST; ERROR when there is none
+=================================  =================================================================
+
+Resets
+------
+
+==========  =============  ==================================================================  ===========
+reset       domain         effect                                                               minimum
+==========  =============  ==================================================================  ===========
+``rst_n``   ``clk``        dispatch, lanes, merge and the core side of control return to reset  16 ``clk``
+                           state; the power state machine goes to off (clamped, region in
+                           reset, clock stopped); ``s_axis_tready`` and ``m_axis_tvalid`` are
+                           low from the third rising edge of ``clk`` after assertion
+``hresetn`` ``hclk``       the AHB slave and the ``hclk`` side of the crossings return to        8 ``hclk``
+                           reset state; ``pwr_sw_req`` and the power state are kept
+==========  =============  ==================================================================  ===========
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. ``hresetn`` is deasserted synchronously to ``hclk`` and used
+directly. Each crossing is safe against a reset of either side alone: the other
+side drops its half of the handshake and an AHB access in flight ends with
+ERROR. While ``rst_n`` is asserted, and until the core side has left reset,
+every access to a ``clk``-domain register answers ERROR.
+
+``rst_n`` is asserted together with a reset of both stream neighbours, which
+discard partial messages and restart at a message boundary. A message cut by
+``rst_n`` is not completed on the egress.
+
+Power sequence
+--------------
+
+One state machine in the ``clk`` domain, on ``VDD``, owns the clamps, the
+region's synchronous reset, its clock enable and dispatch to the upper lanes.
+
+==============  ========  ===========  ===========  ==========  ==========================================================
+state           clamps    region rst   region clk   pwr req     leaves when
+==============  ========  ===========  ===========  ==========  ==========================================================
+OFF             set       asserted     stopped      0           power-up requested and synchronized good is 0
+REQUEST         set       asserted     stopped      1           synchronized good is 1
+HOLD            set       asserted     running      1           16 cycles have passed
+RELEASE         set       released     running      1           4 cycles have passed
+ON              open      released     running      1           power-down requested
+DRAIN           open      released     running      1           upper lanes idle, no upper ticket queued or granted,
+                                                                no upper transfer in dispatch, last upper ``tlast`` sent
+==============  ========  ===========  ===========  ==========  ==========================================================
+
+DRAIN returns to OFF. In every state other than OFF, a synchronized good of 0
+returns the machine to OFF. From ON or DRAIN that is a power fault: the clamps
+and region reset are set within 8 core cycles of ``pwr_sw_good`` falling at the
+pin, the upper lanes' tickets are dropped, a message leaving from an upper lane
+ends with a beat that has ``tlast``, ``tkeep`` 0 and abort set, and
+``POWER_FAULTS`` counts the event. ``pwr_sw_req`` is held low in OFF until the
+synchronized good has fallen, so an old good level is never taken for a new
+one. The upper lanes' descriptor copies are lost with power and after BIST,
+and must be written again before those lanes are enabled.
+
+``pwr_sw_good`` is captured at its pin by an ``hclk`` register and passed into
+``clk`` by a two-flop synchronizer. ``pwr_sw_req`` leaves through a two-flop
+``hclk`` synchronizer that ``hresetn`` does not clear.

@@ -1,0 +1,17 @@
+module otx_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  otx_sync2 #(.WIDTH(1)) u_sync (
+    .clk(clk),
+    .d(rst_n),
+    .q(rst_n_sync)
+  );
+
+  assign rst = ~rst_n_sync;
+
+endmodule

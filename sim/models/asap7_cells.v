@@ -1,0 +1,39 @@
+module AND2x2_ASAP7_75t_L (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A & B;
+
+endmodule
+
+module OR2x2_ASAP7_75t_L (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A | B;
+
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
