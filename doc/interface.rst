@@ -87,32 +87,32 @@ Control port
 ------------
 
 The slave follows AHB-Lite. Only word transfers (``hsize`` 2) to word-aligned
-addresses are accepted. Any other transfer, an unmapped address and a write to a
+addresses are accepted. Any other transfer, an u nmapped address and a write to a
 read-only register answer ERROR. Registers marked ``hclk`` answer with no wait
 state. Registers marked ``clk`` are reached through a handshake and answer after
 a few wait states. While the core is in reset, and until its reset has ended,
 they answer ERROR, and so does an access that was waiting when the reset began.
 
-==========  ================  ======  ======  =========  ==============================================================
-address     register          access  domain  reset      fields
-==========  ================  ======  ======  =========  ==============================================================
-0x0000      ``ID``            RO      hclk    0x4F545801 identification
-0x0004      ``CONFIG``        RO      hclk    --         [3:0] ``LANES``, [15:8] slots a lane (12)
-0x0008      ``LANE_ENABLE``   RW      clk     0          [LANES-1:0] lanes open to dispatch
-0x000C      ``LANE_STATUS``   RO      clk     --         [7:0] drained, [15:8] powered and out of reset, [23:16] under BIST
-0x0010      ``POWER_CTRL``    RW      clk     0          [0] upper lanes requested on
-0x0014      ``POWER_STATUS``  RO      clk     --         [2:0] state (0 OFF, 1 REQUEST, 2 HOLD, 3 RELEASE, 4 ON, 5 DRAIN), [8] synchronized ``pwr_sw_good``, [9] power request
-0x0018      ``POWER_FAULTS``  RW1C    clk     0          [15:0] power faults; a write clears it
-0x001C      ``DROP_COUNT``    RW1C    clk     0          [31:0] discarded messages; a write clears it
-0x0020      ``ORDER_COUNT``   RW1C    clk     0          [31:0] messages sent, aborted ones included; a write clears it
-0x0024      ``BIST_CTRL``     WO      clk     --         [7:0] lanes to test; reads 0
-0x0028      ``BIST_STATUS``   RO      clk     0          [7:0] done, [15:8] failed; a lane's bits clear when its test starts
-0x0030      ``DESC_DATA0``    RW      hclk    0          descriptor word bits [31:0]
-0x0034      ``DESC_DATA1``    RW      hclk    0          bits [63:32]
-0x0038      ``DESC_DATA2``    RW      hclk    0          bits [95:64]
-0x003C      ``DESC_DATA3``    RW      hclk    0          bits [127:96]
-0x0040      ``DESC_CMD``      WO      clk     --         [7:0] word address, [15:8] lanes, [16] broadcast; reads 0
-==========  ================  ======  ======  =========  ==============================================================
+==========  ================  ======  ======  ==========  ==============================================================
+address     register          access  domain  reset       fields
+==========  ================  ======  ======  ==========  ==============================================================
+0x0000      ``ID``            RO      hclk    0x4F545801  identification
+0x0004      ``CONFIG``        RO      hclk    --          [3:0] ``LANES``, [15:8] slots a lane (12)
+0x0008      ``LANE_ENABLE``   RW      clk     0           [LANES-1:0] lanes open to dispatch
+0x000C      ``LANE_STATUS``   RO      clk     --          [7:0] drained, [15:8] powered and out of reset, [23:16] under BIST
+0x0010      ``POWER_CTRL``    RW      clk     0           [0] upper lanes requested on
+0x0014      ``POWER_STATUS``  RO      clk     --          [2:0] state (0 OFF, 1 REQUEST, 2 HOLD, 3 RELEASE, 4 ON, 5 DRAIN), [8] synchronized ``pwr_sw_good``, [9] power request
+0x0018      ``POWER_FAULTS``  RW1C    clk     0           [15:0] power faults; a write clears it
+0x001C      ``DROP_COUNT``    RW1C    clk     0           [31:0] discarded messages; a write clears it
+0x0020      ``ORDER_COUNT``   RW1C    clk     0           [31:0] messages sent, aborted ones included; a write clears it
+0x0024      ``BIST_CTRL``     WO      clk     --          [7:0] lanes to test; reads 0
+0x0028      ``BIST_STATUS``   RO      clk     0           [7:0] done, [15:8] failed; a lane's bits clear when its test starts
+0x0030      ``DESC_DATA0``    RW      hclk    0           descriptor word bits [31:0]
+0x0034      ``DESC_DATA1``    RW      hclk    0           bits [63:32]
+0x0038      ``DESC_DATA2``    RW      hclk    0           bits [95:64]
+0x003C      ``DESC_DATA3``    RW      hclk    0           bits [127:96]
+0x0040      ``DESC_CMD``      WO      clk     --          [7:0] word address, [15:8] lanes, [16] broadcast; reads 0
+==========  ================  ======  ======  ==========  ==============================================================
 
 ``LANES`` is given per lane from bit 0. Bits beyond ``LANES`` read 0 and are
 ignored when written.

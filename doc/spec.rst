@@ -315,16 +315,26 @@ broadcast descriptor write         reaches every lane that is powered, disabled,
 Resets
 ------
 
-==========  =============  ==================================================================  ===========
-reset       domain         effect                                                               minimum
-==========  =============  ==================================================================  ===========
-``rst_n``   ``clk``        dispatch, lanes, merge and the core side of control return to reset  16 ``clk``
-                           state; the power state machine goes to off (clamped, region in
-                           reset, clock stopped); ``s_axis_tready`` and ``m_axis_tvalid`` are
-                           low from the third rising edge of ``clk`` after assertion
-``hresetn`` ``hclk``       the AHB slave and the ``hclk`` side of the crossings return to        8 ``hclk``
-                           reset state; ``pwr_sw_req`` and the power state are kept
-==========  =============  ==================================================================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 60 12
+
+   * - reset
+     - domain
+     - effect
+     - minimum
+   * - ``rst_n``
+     - ``clk``
+     - Dispatch, lanes, merge and the core side of control return to their
+       reset state. The power state machine goes to OFF (clamped, region in
+       reset, clock stopped). ``s_axis_tready`` and ``m_axis_tvalid`` are low
+       from the third rising edge of ``clk`` after assertion.
+     - 16 ``clk``
+   * - ``hresetn``
+     - ``hclk``
+     - The AHB slave and the ``hclk`` side of the crossings return to their
+       reset state. ``pwr_sw_req`` and the power state are kept.
+     - 8 ``hclk``
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. ``hresetn`` is deasserted synchronously to ``hclk`` and used
