@@ -1,0 +1,470 @@
+module otx_assemble
+  import otx_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // pair strings from render
+  input  logic                       pair_valid,
+  output logic                       pair_ready,
+  input  logic                       pair_first,
+  input  logic                       pair_last,
+  input  logic                       pair_drop,
+  input  logic [4:0]                 pair_session,
+  input  logic [6:0]                 pair_len,
+  input  logic [511:0]               pair_data,
+
+  // completed messages to lane egress
+  output logic                       push_valid,
+  output logic [BEAT_COUNT_BITS-1:0] push_beats,
+  output logic [4:0]                 push_last_bytes,
+  output logic [1:0]                 push_shift,
+  output logic                       push_extra,
+  output logic [4:0]                 push_session,
+  input  logic                       queue_full,
+  input  logic [6:0]                 ring_tail,
+
+  // ring reads of lane egress, which win the port
+  input  logic                       read_valid,
+  input  logic [5:0]                 read_addr,
+
+  // assembly SRAM functional port
+  output logic                       ram_ce,
+  output logic                       ram_we,
+  output logic [5:0]                 ram_addr,
+  output logic [255:0]               ram_wdata,
+
+  // status
+  output logic                       drop_pulse,
+  output logic                       empty
+);
+
+  typedef enum logic [2:0] {
+    BODY,
+    CLOSE,
+    TRAILER,
+    FLUSH,
+    PUSH
+  } state_t;
+
+  // sum of 8=FIX.4.4<SOH>9=<SOH> modulo 256, digits excluded
+  localparam logic [7:0] HEADER_FIXED_SUM = 8'h98;
+  // 8=FIX.4.4<SOH>9=
+  localparam logic [95:0] HEADER_PREFIX = 96'h3D39_0134_2E34_2E58_4946_3D38;
+
+  state_t       state;
+  logic         phase;
+  logic         in_message;
+  logic         drop;
+  logic [4:0]   session;
+  logic [11:0]  offset;
+  logic [15:0]  length_digits;
+  logic [6:0]   head;
+  logic [6:0]   fill_word;
+  logic [255:0] fill;
+  logic [7:0]   chunk_sum [4];
+  logic [7:0]   body_sum;
+  logic [9:0]   check_digits;
+
+  // decimal helpers
+  function automatic logic [15:0] add_decimal(input logic [15:0] digits, input logic [5:0] value);
+    logic [3:0] addend [4];
+    logic [4:0] column;
+    logic       carry;
+    addend[0] = 4'(value % 6'd10);
+    addend[1] = 4'(value / 6'd10);
+    addend[2] = 4'd0;
+    addend[3] = 4'd0;
+    carry = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      column = {1'b0, digits[4*i +: 4]} + {1'b0, addend[i]} + {4'd0, carry};
+      carry = column > 5'd9;
+      add_decimal[4*i +: 4] = carry ? 4'(column - 5'd10) : column[3:0];
+    end
+  endfunction
+
+  function automatic logic [9:0] to_decimal(input logic [7:0] value);
+    to_decimal = '0;
+    for (int n = 0; n < 256; n++) begin
+      if (value == 8'(n)) begin
+        to_decimal = {2'(n / 100), 4'(n / 10 % 10), 4'(n % 10)};
+      end
+    end
+  endfunction
+
+  // chunk selection
+  // A pair longer than 32 bytes is placed as two chunks, and render holds it
+  // until the second. The trailer is placed as a chunk of 7 bytes that always
+  // closes the word.
+  logic         long_pair;
+  logic         trailer_mode;
+  logic [5:0]   chunk_len;
+  logic [255:0] chunk;
+  logic [55:0]  trailer;
+
+  assign long_pair = pair_len > 7'd32;
+  assign trailer_mode = state == TRAILER;
+
+  always_comb begin
+    if (trailer_mode) begin
+      chunk_len = 6'd7;
+    end else if (phase) begin
+      chunk_len = pair_len[6] ? 6'd32 : {1'b0, pair_len[4:0]};
+    end else if (long_pair) begin
+      chunk_len = 6'd32;
+    end else begin
+      chunk_len = pair_len[5:0];
+    end
+  end
+
+  assign trailer = {8'h01,
+                    4'h3, check_digits[3:0],
+                    4'h3, check_digits[7:4],
+                    6'h0c, check_digits[9:8],
+                    24'h3D3031};
+
+  // bytes past the chunk length are cleared for the checksum
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      if (6'(j) >= chunk_len) begin
+        chunk[8*j +: 8] = 8'd0;
+      end else if (trailer_mode && j < 7) begin
+        chunk[8*j +: 8] = trailer[8*j +: 8];
+      end else if (phase) begin
+        chunk[8*j +: 8] = pair_data[256 + 8*j +: 8];
+      end else begin
+        chunk[8*j +: 8] = pair_data[8*j +: 8];
+      end
+    end
+  end
+
+  // placement rotator
+  logic [4:0]   position;
+  logic [6:0]   chunk_end;
+  logic         complete;
+  logic         spill;
+  logic [255:0] rotate_1;
+  logic [255:0] rotate_2;
+  logic [255:0] rotate_4;
+  logic [255:0] rotate_8;
+  logic [255:0] rotated;
+  logic [31:0]  below;
+
+  assign position = offset[4:0];
+  assign chunk_end = {2'b00, position} + {1'b0, chunk_len};
+  assign complete = chunk_end >= 7'd32;
+  assign spill = chunk_end > 7'd32;
+
+  assign rotate_1 = position[0] ? {chunk[247:0], chunk[255:248]} : chunk;
+  assign rotate_2 = position[1] ? {rotate_1[239:0], rotate_1[255:240]} : rotate_1;
+  assign rotate_4 = position[2] ? {rotate_2[223:0], rotate_2[255:224]} : rotate_2;
+  assign rotate_8 = position[3] ? {rotate_4[191:0], rotate_4[255:192]} : rotate_4;
+  assign rotated = position[4] ? {rotate_8[127:0], rotate_8[255:128]} : rotate_8;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      below[p] = 5'(p) < position;
+    end
+  end
+
+  // ring room and port
+  // A word is written only within 64 words of the oldest unread header, so
+  // unread messages are never overwritten. Past BODY_MAX nothing is written
+  // and the pointer stands, so an overlong message never waits on itself.
+  logic       fill_room;
+  logic       head_room;
+  logic       port_free;
+  logic       over;
+
+  assign fill_room = 7'(fill_word - ring_tail) < 7'd64;
+  assign head_room = 7'(head - ring_tail) < 7'd64;
+  assign port_free = !read_valid;
+  assign over = offset > 12'(BODY_MAX);
+
+  // body chunks
+  logic chunk_ready;
+  logic body_go;
+  logic pair_done;
+  logic body_write;
+
+  assign chunk_ready = state == BODY && port_free && (fill_room || over);
+  assign pair_ready = chunk_ready && (phase || !long_pair);
+  assign body_go = pair_valid && chunk_ready;
+  assign pair_done = body_go && (phase || !long_pair);
+  assign body_write = body_go && complete && !over;
+
+  // closing writes
+  logic discard;
+  logic header_write;
+  logic trailer_write;
+  logic flush_write;
+  logic finish;
+  logic complete_push;
+  logic discard_push;
+
+  assign discard = drop || over;
+  assign header_write = state == CLOSE && !discard && port_free && head_room;
+  assign trailer_write = trailer_mode && port_free && fill_room;
+  assign flush_write = state == FLUSH && port_free && fill_room;
+  assign finish = (trailer_write && !spill) || flush_write || state == PUSH;
+  assign complete_push = finish && !queue_full;
+  assign discard_push = state == CLOSE && discard && !queue_full;
+
+  // header word, right-aligned so that it ends at byte 31
+  logic [3:0]   digit [4];
+  logic [2:0]   digit_count;
+  logic [255:0] header_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      digit[i] = length_digits[4*i +: 4];
+    end
+    if (digit[3] != 4'd0) begin
+      digit_count = 3'd4;
+    end else if (digit[2] != 4'd0) begin
+      digit_count = 3'd3;
+    end else if (digit[1] != 4'd0) begin
+      digit_count = 3'd2;
+    end else begin
+      digit_count = 3'd1;
+    end
+  end
+
+  always_comb begin
+    header_word = '0;
+    header_word[255:248] = 8'h01;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < digit_count) begin
+        header_word[8*(30-i) +: 8] = {4'h3, digit[i]};
+      end
+    end
+    case (digit_count)
+      3'd4: header_word[8*15 +: 96] = HEADER_PREFIX;
+      3'd3: header_word[8*16 +: 96] = HEADER_PREFIX;
+      3'd2: header_word[8*17 +: 96] = HEADER_PREFIX;
+      default: header_word[8*18 +: 96] = HEADER_PREFIX;
+    endcase
+  end
+
+  // checksum, a partial sum for each quarter of the chunk
+  logic [7:0] chunk_total [4];
+  logic [7:0] header_sum;
+  logic [7:0] body_total;
+  logic [7:0] check_sum;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      chunk_total[q] = '0;
+      for (int j = 8*q; j < 8*q + 8; j++) begin
+        chunk_total[q] = chunk_total[q] + chunk[8*j +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    case (digit_count)
+      3'd4: header_sum = HEADER_FIXED_SUM + 8'hC0;
+      3'd3: header_sum = HEADER_FIXED_SUM + 8'h90;
+      3'd2: header_sum = HEADER_FIXED_SUM + 8'h60;
+      default: header_sum = HEADER_FIXED_SUM + 8'h30;
+    endcase
+    for (int i = 0; i < 4; i++) begin
+      header_sum = header_sum + {4'd0, digit[i]};
+    end
+  end
+
+  always_comb begin
+    body_total = body_sum;
+    for (int q = 0; q < 4; q++) begin
+      body_total = body_total + chunk_sum[q];
+    end
+  end
+
+  assign check_sum = body_total + header_sum;
+
+  // entry for lane egress
+  // The message is 13 header bytes plus digits, the body and a 7-byte
+  // trailer. It takes one ring word more than beats when its last beat
+  // reaches past the end of the ring word that holds it.
+  logic [11:0] message_bytes;
+  logic [5:0]  last_span;
+
+  assign message_bytes = offset + 12'd20 + {9'd0, digit_count};
+  assign last_span = {message_bytes[4:0] == 5'd0, message_bytes[4:0]} + {3'd0, 3'd4 - digit_count} + 6'd14;
+
+  assign push_valid = complete_push || discard_push;
+  assign push_session = session;
+  assign push_beats = discard_push ? '0 : BEAT_COUNT_BITS'((message_bytes + 12'd31) >> 5);
+  assign push_last_bytes = message_bytes[4:0];
+  assign push_shift = 2'(3'd4 - digit_count);
+  assign push_extra = !discard_push && last_span >= 6'd32;
+
+  // ram port
+  logic         write;
+  logic         use_fill;
+
+  assign write = body_write || header_write || trailer_write || flush_write;
+  assign use_fill = state == FLUSH;
+  assign ram_ce = read_valid || write;
+  assign ram_we = write;
+
+  always_comb begin
+    if (read_valid) begin
+      ram_addr = read_addr;
+    end else if (state == CLOSE) begin
+      ram_addr = head[5:0];
+    end else begin
+      ram_addr = fill_word[5:0];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      if (state == CLOSE) begin
+        ram_wdata[8*p +: 8] = header_word[8*p +: 8];
+      end else if (use_fill || below[p]) begin
+        ram_wdata[8*p +: 8] = fill[8*p +: 8];
+      end else begin
+        ram_wdata[8*p +: 8] = rotated[8*p +: 8];
+      end
+    end
+  end
+
+  // staging word
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 32; p++) begin
+      if ((body_go && (complete || !below[p])) || trailer_write) begin
+        fill[8*p +: 8] <= rotated[8*p +: 8];
+      end
+    end
+  end
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= BODY;
+    end else begin
+      case (state)
+        BODY: begin
+          if (pair_done && pair_last) begin
+            state <= CLOSE;
+          end
+        end
+        CLOSE: begin
+          if (discard_push) begin
+            state <= BODY;
+          end else if (header_write) begin
+            state <= TRAILER;
+          end
+        end
+        TRAILER: begin
+          if (trailer_write) begin
+            if (spill) begin
+              state <= FLUSH;
+            end else if (queue_full) begin
+              state <= PUSH;
+            end else begin
+              state <= BODY;
+            end
+          end
+        end
+        FLUSH: begin
+          if (flush_write) begin
+            state <= queue_full ? PUSH : BODY;
+          end
+        end
+        default: begin
+          if (!queue_full) begin
+            state <= BODY;
+          end
+        end
+      endcase
+    end
+  end
+
+  // running offset, alone in its cycle
+  always_ff @(posedge clk) begin
+    if (rst || push_valid) begin
+      offset <= '0;
+    end else if (body_go && !offset[11]) begin
+      offset <= offset + {6'd0, chunk_len};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || push_valid) begin
+      length_digits <= '0;
+    end else if (body_go) begin
+      length_digits <= add_decimal(length_digits, chunk_len);
+    end
+  end
+
+  // message flags
+  always_ff @(posedge clk) begin
+    if (rst || push_valid) begin
+      phase <= 1'b0;
+      in_message <= 1'b0;
+      drop <= 1'b0;
+    end else if (body_go) begin
+      phase <= long_pair && !phase;
+      in_message <= 1'b1;
+      if (pair_done && pair_last) begin
+        drop <= pair_drop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (body_go && pair_first && !phase) begin
+      session <= pair_session;
+    end
+  end
+
+  // ring pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      fill_word <= 7'd1;
+    end else if (discard_push) begin
+      fill_word <= head + 7'd1;
+    end else if (complete_push) begin
+      head <= fill_word + 7'd1;
+      fill_word <= fill_word + 7'd2;
+    end else if (body_write || (trailer_write && spill)) begin
+      fill_word <= fill_word + 7'd1;
+    end
+  end
+
+  // checksum accumulation, one cycle behind the chunk
+  always_ff @(posedge clk) begin
+    if (rst || push_valid) begin
+      for (int q = 0; q < 4; q++) begin
+        chunk_sum[q] <= '0;
+      end
+      body_sum <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        chunk_sum[q] <= body_go ? chunk_total[q] : 8'd0;
+      end
+      body_sum <= body_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CLOSE) begin
+      check_digits <= to_decimal(check_sum);
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= discard_push;
+    end
+  end
+
+  assign empty = state == BODY && !in_message;
+
+endmodule

@@ -1,0 +1,422 @@
+module tb_lane_back;
+  import otx_pkg::*;
+
+  localparam int LANE_ID = 5;
+  localparam int MAX_PAIRS = 16384;
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_MESSAGES = 4096;
+  localparam int TIMEOUT = 2000000;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // render side
+  logic         pair_valid = 1'b0;
+  logic         pair_ready;
+  logic         pair_first = 1'b0;
+  logic         pair_last = 1'b0;
+  logic         pair_drop = 1'b0;
+  logic [4:0]   pair_session = '0;
+  logic [6:0]   pair_len = '0;
+  logic [511:0] pair_data = '0;
+
+  // merge side
+  logic                       req_valid = 1'b0;
+  logic [LANE_BITS-1:0]       req_lane = '0;
+  logic                       req_last = 1'b0;
+  logic                       msg_ready;
+  logic [BEAT_COUNT_BITS-1:0] msg_beats;
+  logic                       beat_valid;
+  logic [255:0]               beat_data;
+  logic [31:0]                beat_keep;
+  logic                       beat_last;
+  logic [4:0]                 beat_session;
+
+  // between the units
+  logic                       push_valid;
+  logic [BEAT_COUNT_BITS-1:0] push_beats;
+  logic [4:0]                 push_last_bytes;
+  logic [1:0]                 push_shift;
+  logic                       push_extra;
+  logic [4:0]                 push_session;
+  logic                       queue_full;
+  logic [6:0]                 ring_tail;
+  logic                       read_valid;
+  logic [5:0]                 read_addr;
+  logic                       ram_ce;
+  logic                       ram_we;
+  logic [5:0]                 ram_addr;
+  logic [255:0]               ram_wdata;
+  logic [255:0]               ram_rdata;
+  logic                       drop_pulse;
+  logic                       assemble_empty;
+  logic                       egress_empty;
+
+  otx_assemble u_assemble (
+    .clk(clk),
+    .rst(rst),
+    .pair_valid(pair_valid),
+    .pair_ready(pair_ready),
+    .pair_first(pair_first),
+    .pair_last(pair_last),
+    .pair_drop(pair_drop),
+    .pair_session(pair_session),
+    .pair_len(pair_len),
+    .pair_data(pair_data),
+    .push_valid(push_valid),
+    .push_beats(push_beats),
+    .push_last_bytes(push_last_bytes),
+    .push_shift(push_shift),
+    .push_extra(push_extra),
+    .push_session(push_session),
+    .queue_full(queue_full),
+    .ring_tail(ring_tail),
+    .read_valid(read_valid),
+    .read_addr(read_addr),
+    .ram_ce(ram_ce),
+    .ram_we(ram_we),
+    .ram_addr(ram_addr),
+    .ram_wdata(ram_wdata),
+    .drop_pulse(drop_pulse),
+    .empty(assemble_empty)
+  );
+
+  otx_lane_egress #(
+    .LANE_ID(LANE_ID)
+  ) u_egress (
+    .clk(clk),
+    .rst(rst),
+    .req_valid(req_valid),
+    .req_lane(req_lane),
+    .req_last(req_last),
+    .msg_ready(msg_ready),
+    .msg_beats(msg_beats),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_keep(beat_keep),
+    .beat_last(beat_last),
+    .beat_session(beat_session),
+    .push_valid(push_valid),
+    .push_beats(push_beats),
+    .push_last_bytes(push_last_bytes),
+    .push_shift(push_shift),
+    .push_extra(push_extra),
+    .push_session(push_session),
+    .queue_full(queue_full),
+    .ring_tail(ring_tail),
+    .read_valid(read_valid),
+    .read_addr(read_addr),
+    .ram_rdata(ram_rdata),
+    .empty(egress_empty)
+  );
+
+  otx_sram_64x256 u_asm_sram (
+    .clk(clk),
+    .ce(ram_ce),
+    .we(ram_we),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata),
+    .bist_en(1'b0),
+    .bist_ce(1'b0),
+    .bist_we(1'b0),
+    .bist_addr(6'd0),
+    .bist_wdata('0)
+  );
+
+  // vectors
+  logic [527:0] pairs [MAX_PAIRS];
+  logic [255:0] expect_lines [MAX_LINES];
+  int           message_count;
+  int           message_length [MAX_MESSAGES];
+  int           message_session [MAX_MESSAGES];
+  int           message_line [MAX_MESSAGES];
+  int           dropped_expected;
+
+  string case_dir;
+  int    render_gap;
+  int    request_gap;
+  int    serve_delay;
+  bit    serial;
+  int    errors;
+
+  function automatic int now_cycle();
+    return int'($time / 10);
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", now_cycle(), text);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  initial begin
+    int line;
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "tests/cases/lane/mixed";
+    end
+    if (!$value$plusargs("render_gap=%d", render_gap)) begin
+      render_gap = 20;
+    end
+    if (!$value$plusargs("request_gap=%d", request_gap)) begin
+      request_gap = 20;
+    end
+    if (!$value$plusargs("serve_delay=%d", serve_delay)) begin
+      serve_delay = 6;
+    end
+    serial = $test$plusargs("serial");
+    for (int i = 0; i < MAX_PAIRS; i++) begin
+      pairs[i] = '0;
+    end
+    for (int i = 0; i < MAX_LINES; i++) begin
+      expect_lines[i] = '1;
+    end
+    $readmemh({case_dir, "/pairs.hex"}, pairs);
+    $readmemh({case_dir, "/expect.hex"}, expect_lines);
+    line = 0;
+    message_count = 0;
+    dropped_expected = 0;
+    while (expect_lines[line] != '1) begin
+      message_length[message_count] = int'(expect_lines[line][15:0]);
+      message_session[message_count] = int'(expect_lines[line][20:16]);
+      message_line[message_count] = line + 1;
+      if (message_length[message_count] == 0) begin
+        dropped_expected++;
+      end
+      line += 1 + (message_length[message_count] + 31) / 32;
+      message_count++;
+    end
+    $display("case %s: %0d messages, %0d discarded", case_dir, message_count, dropped_expected);
+    repeat (20) @(posedge clk);
+    rst = 1'b0;
+  end
+
+  // render stand-in
+  int pair_index = 0;
+  int messages_started = 0;
+  int messages_retired = 0;
+  int last_pair_cycle [MAX_MESSAGES];
+  int pair_message = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      logic [527:0] record;
+      if (pair_valid && pair_ready) begin
+        if (pair_last) begin
+          last_pair_cycle[pair_message] = now_cycle();
+          pair_message++;
+        end
+        pair_index++;
+        pair_valid <= 1'b0;
+      end
+      record = pairs[pair_index];
+      if ((!pair_valid || pair_ready) && record[527]
+          && $urandom_range(99) >= render_gap
+          && !(serial && record[526] && messages_retired < pair_message)) begin
+        pair_valid <= 1'b1;
+        pair_data <= record[511:0];
+        pair_len <= record[518:512];
+        pair_session <= record[523:519];
+        pair_drop <= record[524];
+        pair_last <= record[525];
+        pair_first <= record[526];
+      end
+    end
+  end
+
+  // merge stand-in, driven at the falling edge so that a request can
+  // follow msg_ready in the same cycle
+  typedef struct {
+    int           cycle;
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic         last;
+    logic [4:0]   session;
+  } beat_t;
+
+  beat_t beats_due [$];
+  bit    serving = 1'b0;
+  int    serve_message = 0;
+  int    requests_left = 0;
+  int    beat_index = 0;
+  int    wait_cycles = 0;
+  int    last_request_cycle = -10;
+  int    ready_seen_cycle = -1;
+  bit    ready_before = 1'b0;
+  int    beats_before = 0;
+  int    drops_seen = 0;
+  int    beats_checked = 0;
+  int    latency_min = 1000000;
+  int    latency_max = 0;
+
+  function automatic logic [31:0] keep_for(input int bytes);
+    return bytes >= 32 ? '1 : (32'd1 << bytes) - 32'd1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      int now;
+      int length;
+      now = now_cycle();
+
+      // beats on the chain port
+      if (beats_due.size() != 0 && beats_due[0].cycle == now) begin
+        beat_t due;
+        due = beats_due.pop_front();
+        beats_checked++;
+        if (!beat_valid) begin
+          fail("beat missing");
+        end else if (beat_data !== due.data || beat_keep !== due.keep
+                     || beat_last !== due.last || beat_session !== due.session) begin
+          fail($sformatf("beat mismatch: data %h keep %h last %b session %0d, expected %h %h %b %0d",
+                         beat_data, beat_keep, beat_last, beat_session,
+                         due.data, due.keep, due.last, due.session));
+        end
+      end else if (beat_valid !== 1'b0 || beat_data !== '0 || beat_keep !== '0
+                   || beat_last !== 1'b0 || beat_session !== '0) begin
+        fail("beat outputs not zero without a request");
+      end
+
+      // status protocol
+      if (now == last_request_cycle + 1 && msg_ready !== 1'b0) begin
+        fail("msg_ready high in the cycle after req_last");
+      end
+      if (ready_before && msg_ready && now != last_request_cycle + 1 && int'(msg_beats) != beats_before) begin
+        fail("msg_beats changed while msg_ready was high");
+      end
+      if (drop_pulse) begin
+        drops_seen++;
+      end
+
+      req_valid = 1'b0;
+      req_last = 1'b0;
+      req_lane = LANE_BITS'($urandom_range(7));
+      if (req_lane == LANE_BITS'(LANE_ID)) begin
+        req_lane = req_lane + 1'b1;
+      end
+
+      if (!serving && msg_ready && now >= last_request_cycle + 2) begin
+        if (ready_seen_cycle < 0) begin
+          ready_seen_cycle = now;
+          if (serial && serve_message < message_count) begin
+            int latency;
+            latency = now - last_pair_cycle[serve_message];
+            latency_min = latency < latency_min ? latency : latency_min;
+            latency_max = latency > latency_max ? latency : latency_max;
+          end
+          wait_cycles = serve_delay > 0 ? $urandom_range(serve_delay) : 0;
+        end
+        if (wait_cycles == 0) begin
+          if (serve_message >= message_count) begin
+            fail("msg_ready without a message left");
+          end else begin
+            length = message_length[serve_message];
+            if (int'(msg_beats) != (length + 31) / 32) begin
+              fail($sformatf("message %0d: msg_beats %0d, expected %0d", serve_message, msg_beats,
+                             (length + 31) / 32));
+            end
+          end
+          serving = 1'b1;
+          requests_left = msg_beats == '0 ? 1 : int'(msg_beats);
+          beat_index = 0;
+        end else begin
+          wait_cycles--;
+        end
+      end
+
+      if (serving && (beat_index == 0 || $urandom_range(99) >= request_gap)) begin
+        req_valid = 1'b1;
+        req_lane = LANE_BITS'(LANE_ID);
+        req_last = requests_left == 1;
+        length = message_length[serve_message];
+        if (length != 0) begin
+          beat_t due;
+          due.cycle = now + LANE_RESP_LATENCY;
+          due.data = expect_lines[message_line[serve_message] + beat_index];
+          due.last = requests_left == 1;
+          due.keep = due.last ? keep_for(length - 32 * beat_index) : '1;
+          due.session = 5'(message_session[serve_message]);
+          beats_due.push_back(due);
+        end
+        beat_index++;
+        requests_left--;
+        if (requests_left == 0) begin
+          serving = 1'b0;
+          last_request_cycle = now;
+          ready_seen_cycle = -1;
+          serve_message++;
+          messages_retired++;
+        end
+      end else if (!serving || $urandom_range(1) == 0) begin
+        req_valid = $urandom_range(3) == 0;
+        req_last = $urandom_range(1) == 1;
+      end
+
+      ready_before = msg_ready;
+      beats_before = int'(msg_beats);
+    end
+  end
+
+  // events the cases must reach
+  int queue_full_cycles = 0;
+  int ring_full_cycles = 0;
+  int port_taken_cycles = 0;
+  int push_waits = 0;
+  int flushes = 0;
+  int ring_wraps = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      queue_full_cycles += int'(queue_full);
+      ring_full_cycles += int'(pair_valid && !u_assemble.fill_room && !u_assemble.over
+                               && u_assemble.state == u_assemble.BODY);
+      port_taken_cycles += int'(pair_valid && read_valid && u_assemble.state == u_assemble.BODY);
+      push_waits += int'(u_assemble.state == u_assemble.PUSH);
+      flushes += int'(u_assemble.flush_write);
+      ring_wraps += int'(u_assemble.body_write && u_assemble.fill_word[5:0] == 6'd63);
+    end
+  end
+
+  // end of the run
+  initial begin
+    int start;
+    @(negedge rst);
+    start = now_cycle();
+    while (messages_retired < message_count && now_cycle() - start < TIMEOUT) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (messages_retired < message_count) begin
+      fail($sformatf("time-out with %0d of %0d messages retired", messages_retired, message_count));
+    end
+    if (beats_due.size() != 0) begin
+      fail("beats still due at the end");
+    end
+    if (msg_ready) begin
+      fail("msg_ready high with no message left");
+    end
+    if (!assemble_empty || !egress_empty) begin
+      fail("units not empty at the end");
+    end
+    if (drops_seen != dropped_expected) begin
+      fail($sformatf("%0d drop pulses, expected %0d", drops_seen, dropped_expected));
+    end
+    $display("queue full %0d, ring full %0d, port taken %0d, push waits %0d, flushes %0d, wraps %0d",
+             queue_full_cycles, ring_full_cycles, port_taken_cycles, push_waits, flushes, ring_wraps);
+    if (serial) begin
+      $display("last pair to msg_ready: %0d to %0d cycles", latency_min, latency_max);
+    end
+    $display("%0d messages, %0d beats checked, %0d cycles", message_count, beats_checked, now_cycle() - start);
+    if (errors == 0) begin
+      $display("PASS %s", case_dir);
+    end else begin
+      $display("FAIL %s: %0d errors", case_dir, errors);
+    end
+    $finish;
+  end
+
+endmodule
