@@ -37,6 +37,9 @@ pitch over its area, and ``VSS`` is shared. The chip's power controller switches
 - ``pwr_sw_good`` rises only after ``VDD_SW`` is within range and falls at
   least 8 ``clk`` cycles (11 ns) before ``VDD_SW`` leaves its range, since the
   block needs that long to set its clamps and reset the region;
+- the controller acts on the level of ``pwr_sw_req`` at its pin, raises
+  ``pwr_sw_good`` only while that level is high and keeps it low while it is
+  low;
 - ``pwr_sw_good`` falls after ``pwr_sw_req`` falls, once the rail is off or
   going off. The block does not raise ``pwr_sw_req`` again until it has seen
   ``pwr_sw_good`` low.

@@ -122,9 +122,16 @@ code  type       bytes        null value
 Codes 13 to 15 render nothing, as NONE does. A PRICE is an int64 mantissa
 followed by an int8 exponent.
 
+The offset of a GROUP descriptor is not used, because the dimension header is
+always at ``G``. NONE and codes 13 to 15 have no bytes and are never checked
+against ``L``. Bytes past the last field read, bytes after the group included,
+are not used, and a template without a group does not use blockLength. TEXT and
+CHAR bytes are copied as they are, SOH and ``=`` included.
+
 Templates follow these rules, which the hardware does not check:
 
-- descriptors of the root block and of an entry are in ascending offset order;
+- descriptors of the root block and of an entry are in ascending offset order,
+  and fields may overlap;
 - a word holds at most one TEXT descriptor;
 - a GROUP descriptor is in slot 0 of its word and slot 1 of that word is NONE;
   its entry descriptors start at the next word and end at the descriptor with
@@ -148,8 +155,9 @@ The fields follow in descriptor order. Each is rendered as its tag digits,
 with the entry count, then each entry's fields in descriptor order.
 Tags 49 and 56 are rendered as TEXT fields of 16 bytes and tag 35 as a TEXT
 field of its MsgType, so an empty one is dropped like a null field.
-BodyLength is the number of body bytes, from ``3`` of ``35=`` through the SOH
-before ``10=``. CheckSum is the sum of every byte from ``8=`` through that SOH,
+Tag 34 is rendered as a U32 field, so a MsgSeqNum of 0xFFFFFFFF is dropped
+like a null field. BodyLength is the number of body bytes, from the byte after
+the SOH that ends ``9=`` through the SOH before ``10=``. CheckSum is the sum of every byte from ``8=`` through that SOH,
 modulo 256, written as three digits with leading zeros.
 
 ============  ==================================================================
@@ -353,27 +361,79 @@ Power sequence
 One state machine in the ``clk`` domain, on ``VDD``, owns the clamps, the
 region's synchronous reset, its clock enable and dispatch to the upper lanes.
 
-==============  ========  ===========  ===========  ==========  ==========================================================
-state           clamps    region rst   region clk   pwr req     leaves when
-==============  ========  ===========  ===========  ==========  ==========================================================
-OFF             set       asserted     stopped      0           power-up requested and synchronized good is 0
-REQUEST         set       asserted     stopped      1           synchronized good is 1
-HOLD            set       asserted     running      1           16 cycles have passed
-RELEASE         set       released     running      1           4 cycles have passed
-ON              open      released     running      1           power-down requested
-DRAIN           open      released     running      1           upper lanes idle, no upper ticket queued or granted,
-                                                                no upper transfer in dispatch, last upper ``tlast`` sent
-==============  ========  ===========  ===========  ==========  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 9 9 7 57
 
-DRAIN returns to OFF. In every state other than OFF, a synchronized good of 0
-returns the machine to OFF. From ON or DRAIN that is a power fault: the clamps
-and region reset are set within 8 core cycles of ``pwr_sw_good`` falling at the
-pin, the upper lanes' tickets are dropped, a message leaving from an upper lane
-ends with a beat that has ``tlast``, ``tkeep`` 0 and abort set, and
-``POWER_FAULTS`` counts the event. ``pwr_sw_req`` is held low in OFF until the
-synchronized good has fallen, so an old good level is never taken for a new
-one. The upper lanes' descriptor copies are lost with power and after BIST,
-and must be written again before those lanes are enabled.
+   * - state
+     - clamps
+     - region rst
+     - region clk
+     - pwr req
+     - leaves when
+   * - OFF
+     - set
+     - asserted
+     - stopped
+     - 0
+     - power-up is requested, the synchronized good has been 0 for 12
+       consecutive cycles counted from the entry into OFF, no upper ticket is
+       queued or served, no beat request to an upper lane is outstanding and
+       dispatch holds nothing for an upper lane
+   * - REQUEST
+     - set
+     - asserted
+     - stopped
+     - 1
+     - the synchronized good is 1
+   * - HOLD
+     - set
+     - asserted
+     - running
+     - 1
+     - 16 cycles have passed
+   * - RELEASE
+     - set
+     - released
+     - running
+     - 1
+     - 4 cycles have passed
+   * - ON
+     - open
+     - released
+     - running
+     - 1
+     - power-down is requested
+   * - DRAIN
+     - open
+     - released
+     - running
+     - 1
+     - the upper lanes are idle, no upper ticket is queued or served, no beat
+       request to an upper lane is outstanding and no upper beat is in the
+       chain, dispatch holds no message for an upper lane (from its first beat
+       to its metadata transfer), no bus register holds an upper transfer, and
+       dispatch's registered copy of the upper dispatch enable is low
+
+DRAIN returns to OFF. A synchronized good of 0 returns the machine to OFF from
+HOLD, RELEASE, ON and DRAIN, ahead of every other exit. REQUEST waits for a
+good of 1 and is not left on a good of 0. A fall of good in ON or DRAIN is a
+power fault: the clamps and region reset are set within 8 core cycles of
+``pwr_sw_good`` falling at the pin, and ``POWER_FAULTS`` counts the event.
+``pwr_sw_req`` is low in OFF, and OFF waits for the synchronized good to have
+been low, so an old good level is never taken for a new one.
+
+While the region is clamped, the merge retires upper tickets at the head of its
+FIFO without output, treats the upper lanes' ``msg_ready`` as low, issues no
+beat request to an upper lane and stops serving an upper message. A cut upper
+message ends with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1 only if
+at least one of its beats has entered the output FIFO. That beat follows the
+message's last beat and precedes every beat of a later message. A cut message
+with no beat out is dropped like a queued ticket. A message that dispatch sends
+to an upper lane in the cycle after a power fault is one of the fault's losses.
+
+The upper lanes' descriptor copies are lost with power and after BIST, and must
+be written again before those lanes are enabled.
 
 ``pwr_sw_good`` is captured at its pin by an ``hclk`` register and passed into
 ``clk`` by a two-flop synchronizer. ``pwr_sw_req`` leaves through a two-flop
