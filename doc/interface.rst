@@ -130,5 +130,8 @@ under BIST its stores are overwritten, so its descriptors must be written again
 afterwards.
 
 A write to ``POWER_CTRL`` of 1 starts power-up from OFF, and of 0 starts
-power-down from ON. ``LANE_ENABLE`` bits of upper lanes may be set at any time.
+power-down from ON. A loss of ``pwr_sw_good`` clears it, so ``pwr_sw_req``
+stays low until software writes 1 again. Any write to a counter clears it, and
+an event in the same cycle is still counted. ``DESC_CMD`` naming no lane and
+without broadcast, and ``BIST_CTRL`` of 0, answer OKAY and do nothing. ``LANE_ENABLE`` bits of upper lanes may be set at any time.
 Dispatch uses an upper lane only in state ON.
