@@ -1,0 +1,83 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+SYNTH_DIR := build/synth
+FLOW_WORK := $(CURDIR)/build/flow
+
+# synthesis
+SYNTH_SOURCES ?= rtl/otx_pkg.sv $(filter-out rtl/otx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_KEPT ?= otx_lane otx_chain_stage
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/otx_top.v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(NUM_CORES) $(GATESYN) --run-record $(SYNTH_DIR)/run.json \
+	  tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_KEPT)" $(SYNTH_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+
+# layout: the ORFS flow on the synthesized netlist, one stage a call, each stage's database kept
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+  NUM_CORES=$(NUM_CORES)
+
+FLOW_STAGES := yosys 1_synth \
+  2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
+
+# make flow FROM=2_4_floorplan_pdn restarts from that stage
+FROM ?= yosys
+TO ?= 3_place.sdc
+flow_steps = $(wordlist $(call stage_index,$(FROM)),$(call stage_index,$(TO)),$(FLOW_STAGES))
+stage_index = $(firstword $(foreach n,$(shell seq $(words $(FLOW_STAGES))),$(if $(filter $(1),$(word $(n),$(FLOW_STAGES))),$(n))))
+
+.PHONY: flow flow-floorplan flow-place
+flow: $(SYNTH_NETLIST)
+	@test -n "$(flow_steps)" || (echo "unknown stage $(FROM) or $(TO)"; exit 1)
+	$(ORFS) $(addprefix do-,$(flow_steps))
+
+flow-floorplan: $(SYNTH_NETLIST)
+	$(MAKE) -f tools/otx.mk flow FROM=$(FROM) TO=2_floorplan.sdc
+
+flow-place:
+	$(MAKE) -f tools/otx.mk flow FROM=3_1_place_gp_skip_io TO=3_place.sdc
+
+# placed DEF and timing at both corners
+.PHONY: flow-report
+flow-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed \
+	  OTX_REPORT_DIR=$(FLOW_WORK)/reports OTX_PLACED_DEF=$(FLOW_WORK)/otx_top.placed.def
+	cat $(FLOW_WORK)/reports/placed_wns.rpt $(FLOW_WORK)/reports/placed_cells.rpt
+
+# the project's own check of the placed design against the floorplan
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan:
+	python3 scripts/check_floorplan.py $(FLOW_WORK)/otx_top.placed.def --config flow/config.mk
+
+check-floorplan-bad:
+	tests/cases/floorplan_bad/expect_fail.sh
+
+# picture of the placed design
+.PHONY: flow-picture
+flow-picture:
+	OTX_DEF=$(FLOW_WORK)/otx_top.placed.def OTX_PICTURE=$(FLOW_WORK)/otx_top.placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui scripts/layout_picture.tcl > $(FLOW_WORK)/reports/picture.log 2>&1
+
+# constraints and taps of the placed design at sign-off's rules
+.PHONY: flow-early
+flow-early:
+	signoff run signoff/otx.toml --early $(FLOW_WORK)/otx_top.placed.def --out $(FLOW_WORK)/early
+
+# the flow's own static drop on each supply, fed at the bump points
+.PHONY: flow-ir
+flow-ir:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir_placed OTX_REPORT_DIR=$(FLOW_WORK)/reports

@@ -1,0 +1,55 @@
+# usage: gatesyn tools/synth.tcl OUT_DIR SDC KEPT_MODULES FILE...
+set out_dir [lindex $argv 0]
+set sdc_file [lindex $argv 1]
+set kept_modules [lindex $argv 2]
+set sources [lrange $argv 3 end]
+file mkdir $out_dir
+
+# slow corner, LVT ahead of SLVT, macros last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# the platform's weak cells, scan and gating cells, and every flop or latch without a scan twin
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* ICG*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+}
+
+# registers as written, so that equivalence and the sign-off register check pair them by name
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# lanes and the chain stages keep their borders, so that no logic moves across the power domains
+# and every cell carries the path of its lane
+set_keep_hierarchy {*}$kept_modules
+
+read_rtl -top otx_top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# port budgets count from the registers' mean clock arrival, not from the clock pin, so the clocks
+# reach the registers with no latency here; else every output loses the tree's estimated depth
+set_clock_latency 0 [all_clocks]
+
+# instantiated cells: clock gates, some always enabled, and the clamps
+set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical *u_clamp_*.g_bit*.u_clamp]
+
+set_thread_count $::env(SYNTH_THREADS)
+synthesize
+
+report_results
+write_netlist -flat -paths $out_dir/otx_top.v
+report_cell_usage -flat > $out_dir/cell_usage.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 10 -format full > $out_dir/paths.rpt
+report_wns > $out_dir/wns.rpt
