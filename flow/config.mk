@@ -1,0 +1,54 @@
+OTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = otx_top
+export DESIGN_NICKNAME = otx_top
+
+# synthesis
+export VERILOG_FILES = $(OTX_ROOT)/rtl/otx_pkg.sv $(filter-out %/otx_pkg.sv,$(sort $(wildcard $(OTX_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(OTX_ROOT)/constraints/func.sdc
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE :=
+
+# the platform sets its own list after this file; scan and gating cells come in by the flow's own scripts
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+# macros, with their typical view at both corners
+OTX_MACROS = fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(OTX_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(OTX_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 3:2 outline, wider east to west
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(OTX_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(OTX_ROOT)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(OTX_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(OTX_ROOT)/flow/supplies.tcl
+export LAYER_PARASITICS_FILE = $(OTX_ROOT)/flow/rc.tcl
+
+# signals on M2 to M7; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(OTX_ROOT)/flow/domains.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region [$block findRegion VDD_SW]
+if {$region eq "NULL"} {
+  utl::error FLW 720 "the floorplan has no VDD_SW region"
+}
+set region_box [lindex [$region getBoundaries] 0]
+set core [$block getCoreArea]
+
+# supplies
+foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# the region's cells, taps and macros go on VDD_SW; a global connection rule by region is not
+# used because it leaves them on the first rule's supply
+set switched_net [$block findNet VDD_SW]
+set switched 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+                    [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]}]
+  set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "VDD_SW"}]
+  if {!$member && !($inside && [$inst isPlaced])} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm connect $switched_net
+    }
+  }
+  incr switched
+}
+puts "pdn: $switched instances on VDD_SW"
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name SWITCHED -region VDD_SW -power VDD_SW -ground VSS
+
+# bumps on a 50 um pitch: supply columns from the middle of the east strip westwards, supply rows
+# 25 um off the mid-line, VSS 25 um off both
+set bump_pitch 50.0
+set pad_size 16.0
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set mid_y [expr {[$region_box yMin] / double($dbu)}]
+set supply_x [expr {($core_x1 + [$region_box xMax] / double($dbu)) / 2}]
+set supply_y [expr {$mid_y + $bump_pitch / 2}]
+
+# straps of M8 and M9: three of a net under each pad, so that the whole pad feeds the grid
+set top_width 1.6
+set pad_straps {-5.0 0.0 5.0}
+
+proc phase {position origin pitch} {
+  set value [expr {fmod($position - $origin, $pitch)}]
+  expr {$value < 0 ? $value + $pitch : $value}
+}
+
+proc add_grid {grid origin_x origin_y} {
+  upvar supply_x supply_x supply_y supply_y bump_pitch bump_pitch top_width top_width pad_straps pad_straps
+
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 1.0
+  foreach shift $pad_straps {
+    set offset_x [phase [expr {$supply_x + $shift}] $origin_x $bump_pitch]
+    set offset_y [phase [expr {$supply_y + $shift}] $origin_y $bump_pitch]
+    add_pdn_stripe -grid $grid -layer M8 -width $top_width -spacing [expr {$bump_pitch / 2 - $top_width}] \
+      -pitch $bump_pitch -offset $offset_y -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M9 -width $top_width -spacing [expr {$bump_pitch / 2 - $top_width}] \
+      -pitch $bump_pitch -offset $offset_x -starts_with POWER
+  }
+
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+
+  # cut pitches that the kit's via spacing rules need above M6
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# always-on grid
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_grid core_grid $core_x0 $core_y0
+
+# the bump columns leave the west strip without VDD on M9 and the east strip without VSS, so their
+# upper halves hung on the rails (97% drop); extra M9 straps run down both strips
+foreach {net center} [list VDD [expr {$core_x0 + 5.0}] VSS [expr {$core_x0 + 9.5}] VSS [expr {$core_x1 - 4.5}]] {
+  add_pdn_stripe -grid core_grid -layer M9 -width $top_width -pitch $bump_pitch -offset [expr {$center - $core_x0}] \
+    -number_of_straps 1 -nets $net
+}
+
+# switched grid over the region
+define_pdn_grid -name switched_grid -voltage_domains SWITCHED -pins M9
+add_grid switched_grid [expr {[$region_box xMin] / double($dbu)}] $mid_y
+
+# macros: M5 straps reach their M4 supply pins; the upper half's macros are the mirrored ones
+define_pdn_grid -name core_macros -voltage_domains CORE -macro -cells {fakeram.*} -orient {R0 MY} -halo 2.0
+add_pdn_connect -grid core_macros -layers {M4 M5}
+define_pdn_grid -name switched_macros -voltage_domains SWITCHED -macro -cells {fakeram.*} -orient {MX R180} -halo 2.0
+add_pdn_connect -grid switched_macros -layers {M4 M5}
