@@ -20,7 +20,7 @@ read_liberty $lib_dir/fakeram_256x128.lib
 # the platform's weak cells, scan and gating cells, and every flop or latch without a scan twin
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  SDF* ICG*
+  SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2p67DC* ICGx4DC* ICGx5p33DC*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 }
 
@@ -43,6 +43,10 @@ set_clock_latency 0 [all_clocks]
 # instantiated cells: clock gates, some always enabled, and the clamps
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_clamp_*.g_bit*.u_clamp]
+
+# enables of eight or more bits become clock gates, since the library's flip-flops have no enable
+# and a hold multiplexer costs a cell a bit
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 set_thread_count $::env(SYNTH_THREADS)
 synthesize
