@@ -1,7 +1,9 @@
 package otx_pkg;
 
-  // sizing
-  parameter int LANES = 8;
+  // verilator lint_off UNUSEDPARAM
+
+  // sizing: four lanes bring the block nearest its planned instance count
+  parameter int LANES = 4;
   parameter int LANE_BITS = 3;
   parameter int UPPER_FIRST = LANES / 2;
 
@@ -48,5 +50,7 @@ package otx_pkg;
 
   // test
   parameter int SCAN_CHAINS = 32;
+
+  // verilator lint_on UNUSEDPARAM
 
 endpackage

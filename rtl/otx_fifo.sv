@@ -1,0 +1,126 @@
+module otx_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16,
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1,
+  localparam int COUNT_BITS = $clog2(DEPTH + 3),
+  localparam int COLUMNS = (DEPTH % 8 == 0) ? 8 : 1,
+  localparam int ROWS = DEPTH / COLUMNS
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head_data,
+  output logic                  empty,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  // two registered entries stand in front of the store and are refilled on
+  // a decision taken from registers, so a pop moves only those two; the
+  // FIFO holds DEPTH + 2 entries, a push into a full store is the user's
+  // fault, and a pop of an empty FIFO does nothing
+  logic [DEPTH-1:0][WIDTH-1:0] store;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [ROWS-1:0]             read_row;
+  logic [COLUMNS-1:0]          read_column;
+  logic [WIDTH-1:0]            store_head;
+  logic [COUNT_BITS-1:0]       store_count;
+  logic                        store_read;
+  logic                        store_filled;
+  logic [COUNT_BITS-1:0]       store_count_up;
+  logic [COUNT_BITS-1:0]       store_count_down;
+  logic [1:0][WIDTH-1:0]       front;
+  logic [1:0]                  front_count;
+  logic                        take;
+
+  always_comb begin
+    // the read position is a one-hot row and column, which makes the read a
+    // flat AND-OR instead of a deep multiplexer
+    store_head = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (read_row[row] && read_column[column]) begin
+          store_head = store_head | store[row * COLUMNS + column];
+        end
+      end
+    end
+
+    store_read = store_filled && (front_count != 2'd2);
+    take = pop && (front_count != 2'd0);
+    head_data = front[0];
+    empty = (front_count == 2'd0);
+    count = store_count + COUNT_BITS'(front_count);
+  end
+
+  // store
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (write_pointer == POINTER_BITS'(entry))) begin
+        store[entry] <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      store_count <= '0;
+      store_count_up <= COUNT_BITS'(1);
+      store_count_down <= '1;
+      store_filled <= 1'b0;
+      read_row <= ROWS'(1);
+      read_column <= COLUMNS'(1);
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      // the count and its neighbours are registers of their own, so the
+      // late read only selects among them
+      case ({push, store_read})
+        2'b10: begin
+          store_count <= store_count_up;
+          store_count_up <= store_count_up + 1'b1;
+          store_count_down <= store_count;
+          store_filled <= 1'b1;
+        end
+        2'b01: begin
+          store_count <= store_count_down;
+          store_count_up <= store_count;
+          store_count_down <= store_count_down - 1'b1;
+          store_filled <= (store_count != COUNT_BITS'(1));
+        end
+        default: begin
+          store_count <= store_count;
+        end
+      endcase
+      if (store_read) begin
+        read_column <= (read_column << 1) | (read_column >> (COLUMNS - 1));
+        if (read_column[COLUMNS-1]) begin
+          read_row <= (read_row << 1) | (read_row >> (ROWS - 1));
+        end
+      end
+    end
+  end
+
+  // front entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_count <= '0;
+    end else begin
+      front_count <= front_count + 2'(store_read) - 2'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      front[0] <= (front_count == 2'd1) ? store_head : front[1];
+    end else if (front_count == 2'd0) begin
+      front[0] <= store_head;
+    end
+    if (front_count == 2'd1) begin
+      front[1] <= store_head;
+    end
+  end
+
+endmodule
