@@ -76,7 +76,8 @@ Egress
 
 A beat leaves when ``m_axis_tvalid`` and ``m_axis_tready`` are both high. All
 beats of a message but the last are full. The last beat's ``tkeep`` bits are
-contiguous from bit 0, and ``tuser`` is the same on every beat of a message.
+contiguous from bit 0. ``tuser[4:0]`` is the same on every beat of a message,
+and abort is set only on the closing beat of a message cut by a power fault.
 Messages leave in the order in which their first beats were taken at the
 ingress, less discarded messages. Once a message has started, its beats follow
 with no idle cycle while ``m_axis_tready`` is high, and the next message follows
@@ -114,8 +115,12 @@ address     register          access  domain  reset       fields
 0x0040      ``DESC_CMD``      WO      clk     --          [7:0] word address, [15:8] lanes, [16] broadcast; reads 0
 ==========  ================  ======  ======  ==========  ==============================================================
 
-``LANES`` is given per lane from bit 0. Bits beyond ``LANES`` read 0 and are
-ignored when written.
+``LANES`` is given per lane from bit 0. Bits beyond ``LANES``, fields not named
+and the ``LANE_STATUS`` bits of a lane that is off read 0, and are ignored when
+written. Any write to a counter clears the whole counter, whatever the data.
+From the 20th ``clk`` cycle after both resets end, every output is defined,
+``m_axis_tdata`` bytes outside ``tkeep``, ``hrdata`` and ``scan_out``
+included.
 
 A lane is writable when it is powered and out of reset, disabled in
 ``LANE_ENABLE``, drained and not under BIST. A write to ``DESC_CMD`` copies the
@@ -129,9 +134,11 @@ ERROR, starting nothing, if any named lane is not writable. While a lane is
 under BIST its stores are overwritten, so its descriptors must be written again
 afterwards.
 
-A write to ``POWER_CTRL`` of 1 starts power-up from OFF, and of 0 starts
+A write to ``POWER_CTRL`` of 1 in OFF records a power-up request, served once
+the synchronized good is 0. ``POWER_CTRL`` reads the last value written. A
+write of 1 starts power-up from OFF, and of 0 starts
 power-down from ON. A loss of ``pwr_sw_good`` clears it, so ``pwr_sw_req``
-stays low until software writes 1 again. Any write to a counter clears it, and
-an event in the same cycle is still counted. ``DESC_CMD`` naming no lane and
+stays low until software writes 1 again. An event in the cycle of a
+clearing write is still counted. ``DESC_CMD`` naming no lane and
 without broadcast, and ``BIST_CTRL`` of 0, answer OKAY and do nothing. ``LANE_ENABLE`` bits of upper lanes may be set at any time.
 Dispatch uses an upper lane only in state ON.

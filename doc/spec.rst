@@ -351,6 +351,10 @@ side drops its half of the handshake and an AHB access in flight ends with
 ERROR. While ``rst_n`` is asserted, and until the core side has left reset,
 every access to a ``clk``-domain register answers ERROR.
 
+``rst_n`` leaves the lower lanes' descriptor stores as they are. An AHB access
+not ended 6 ``hclk`` cycles after ``rst_n`` falls answers ERROR, and one started
+16 ``hclk`` cycles after ``rst_n`` rises is served.
+
 ``rst_n`` is asserted together with a reset of both stream neighbours, which
 discard partial messages and restart at a message boundary. A message cut by
 ``rst_n`` is not completed on the egress.

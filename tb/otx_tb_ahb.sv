@@ -72,9 +72,9 @@ module otx_tb_ahb (
     #(period / 10.0);
   endtask
 
-  // start in the current cycle unless it is about to end
+  // start in the current cycle if its falling edge, where hready is sampled, is still ahead
   task automatic align();
-    if (!($realtime - last_rise > 0.05 * period && $realtime - last_rise < 0.8 * period))
+    if (!($realtime - last_rise > 0.05 * period && $realtime - last_rise < 0.45 * period))
       next_slot();
   endtask
 
