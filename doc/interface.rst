@@ -88,7 +88,7 @@ Control port
 ------------
 
 The slave follows AHB-Lite. Only word transfers (``hsize`` 2) to word-aligned
-addresses are accepted. Any other transfer, an u nmapped address and a write to a
+addresses are accepted. Any other transfer, an unmapped address and a write to a
 read-only register answer ERROR. Registers marked ``hclk`` answer with no wait
 state. Registers marked ``clk`` are reached through a handshake and answer after
 a few wait states. While the core is in reset, and until its reset has ended,

@@ -28,8 +28,9 @@ module otx_fifo #(
   logic [COUNT_BITS-1:0]       store_count;
   logic                        store_read;
   logic                        store_filled;
-  logic [COUNT_BITS-1:0]       store_count_up;
-  logic [COUNT_BITS-1:0]       store_count_down;
+  logic                        pushed;
+  logic                        read_done;
+  logic                        store_single;
   logic [1:0][WIDTH-1:0]       front;
   logic [1:0]                  front_count;
   logic                        take;
@@ -50,7 +51,9 @@ module otx_fifo #(
     take = pop && (front_count != 2'd0);
     head_data = front[0];
     empty = (front_count == 2'd0);
-    count = store_count + COUNT_BITS'(front_count);
+    // the store count takes its events a cycle late, off the read decision
+    store_single = (store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done)) == COUNT_BITS'(1);
+    count = store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done) + COUNT_BITS'(front_count);
   end
 
   // store
@@ -66,8 +69,8 @@ module otx_fifo #(
     if (rst) begin
       write_pointer <= '0;
       store_count <= '0;
-      store_count_up <= COUNT_BITS'(1);
-      store_count_down <= '1;
+      pushed <= 1'b0;
+      read_done <= 1'b0;
       store_filled <= 1'b0;
       read_row <= ROWS'(1);
       read_column <= COLUMNS'(1);
@@ -75,25 +78,14 @@ module otx_fifo #(
       if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      // the count and its neighbours are registers of their own, so the
-      // late read only selects among them
-      case ({push, store_read})
-        2'b10: begin
-          store_count <= store_count_up;
-          store_count_up <= store_count_up + 1'b1;
-          store_count_down <= store_count;
-          store_filled <= 1'b1;
-        end
-        2'b01: begin
-          store_count <= store_count_down;
-          store_count_up <= store_count;
-          store_count_down <= store_count_down - 1'b1;
-          store_filled <= (store_count != COUNT_BITS'(1));
-        end
-        default: begin
-          store_count <= store_count;
-        end
-      endcase
+      pushed <= push;
+      read_done <= store_read;
+      store_count <= store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done);
+      if (push) begin
+        store_filled <= 1'b1;
+      end else if (store_read) begin
+        store_filled <= !store_single;
+      end
       if (store_read) begin
         read_column <= (read_column << 1) | (read_column >> (COLUMNS - 1));
         if (read_column[COLUMNS-1]) begin

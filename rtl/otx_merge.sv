@@ -58,8 +58,8 @@ module otx_merge
   localparam int UPPER_TICKET_BITS = $clog2(TICKET_DEPTH + 3);
   localparam int UPPER_BEAT_BITS = $clog2(FIFO_DEPTH + 2);
 
-  // tickets pushed after the count was last seen by dispatch: two at most
-  // through the stages between the units, with room to spare
+  // tickets pushed after the count that dispatch last saw: three at most
+  // through the count registers and the stages between the units
   localparam int TICKET_MARGIN = 4;
 
   typedef struct packed {
@@ -82,6 +82,7 @@ module otx_merge
   logic [LANE_BITS-1:0]   ticket_head;
   logic                   tickets_empty;
   logic [TICKET_BITS-1:0] ticket_count;
+  logic [TICKET_BITS-1:0] ticket_count_seen;
 
   // message being served
   logic                       current_valid;
@@ -166,9 +167,11 @@ module otx_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      ticket_count_seen <= '0;
       ticket_ready <= 1'b0;
     end else begin
-      ticket_ready <= (ticket_count < TICKET_BITS'(TICKET_DEPTH - TICKET_MARGIN));
+      ticket_count_seen <= ticket_count;
+      ticket_ready <= (ticket_count_seen < TICKET_BITS'(TICKET_DEPTH - TICKET_MARGIN));
     end
   end
 

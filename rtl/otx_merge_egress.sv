@@ -118,8 +118,8 @@ module otx_merge_egress
     end
   end
 
-  // m_axis_tready reaches only the clock gate of the output register and
-  // the read pointer, both through one gate
+  // m_axis_tready reaches only the clock gate of the output register, the
+  // read pointer and three event flags
   assign load = !m_axis_tvalid || m_axis_tready;
   assign take = load && available;
 

@@ -42,7 +42,7 @@ package otx_pkg;
 
   // merge
   parameter int TICKET_DEPTH = 128;
-  parameter int OUT_FIFO_DEPTH = 16;
+  parameter int OUT_FIFO_DEPTH = 12;
 
   // power sequence
   parameter int REGION_HOLD_CYCLES = 16;

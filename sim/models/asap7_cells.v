@@ -27,12 +27,16 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latch;
 
+  // verilator lint_off LATCH
+
   // transparent while the clock is low
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latch = ENA | SE;
     end
   end
+
+  // verilator lint_on LATCH
 
   assign GCLK = CLK & enable_latch;
 

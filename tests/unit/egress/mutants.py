@@ -32,7 +32,7 @@ MUTANTS = [
     ("ticket_margin", "rtl/otx_merge.sv", "localparam int TICKET_MARGIN = 4;",
      "localparam int TICKET_MARGIN = 0;", "ticket_full"),
     ("bypass", "rtl/otx_merge_egress.sv", "    if (fifo_empty) begin", "    if (1'b0) begin", "order"),
-    ("fifo_depth", "rtl/otx_top.sv", ".FIFO_DEPTH(OUT_FIFO_DEPTH)", ".FIFO_DEPTH(LOOP - 1)", "throughput"),
+    ("fifo_depth", "rtl/otx_top.sv", ".FIFO_DEPTH(OUT_FIFO_DEPTH)", ".FIFO_DEPTH({loop} - 1)", "throughput"),
     ("slot_free", "rtl/otx_dispatch.sv", "eligible = lane_enable & slot_free;",
      "eligible = lane_enable;", "slot_free"),
     ("upper_dispatch", "rtl/otx_dispatch.sv", "if (!upper_dispatch_en) begin", "if (1'b0) begin",
@@ -53,7 +53,7 @@ def run(name, path, text, replacement, test, lanes):
         return f"cannot apply: text found {source.count(text)} times in {path}"
     half = lanes // 2
     loop = 2 * ((half + 1) // 2) + 6
-    replacement = replacement.replace("LOOP", str(loop))
+    replacement = replacement.replace("{loop}", str(loop))
     (directory / pathlib.Path(path).name).write_text(source.replace(text, replacement))
     package = (ROOT / "rtl/otx_pkg.sv").read_text()
     package = re.sub(r"parameter int LANES = \d+;", f"parameter int LANES = {lanes};", package)
@@ -70,6 +70,7 @@ def run(name, path, text, replacement, test, lanes):
         ["verilator", "--binary", "--timing", "-j", "2", "-Wno-LATCH", "--top-module", "tb_egress",
          "-Mdir", str(directory / "obj")] + files,
         capture_output=True, text=True)
+    (directory / "build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:
         return "build failed"
     try:

@@ -227,7 +227,7 @@ module tb_egress;
   // merge invariants
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.u_merge.u_tickets.push && !dut.u_merge.u_tickets.store_read && int'(dut.u_merge.u_tickets.store_count) == TICKET_DEPTH) fail("ticket FIFO overflow");
+      if (int'(dut.u_merge.u_tickets.store_count) + int'(dut.u_merge.u_tickets.pushed) - int'(dut.u_merge.u_tickets.read_done) > TICKET_DEPTH) fail("ticket FIFO overflow");
       if (dut.u_merge.u_egress.u_fifo.push && !dut.u_merge.u_egress.u_fifo.pop && int'(dut.u_merge.u_egress.u_fifo.count) == dut.u_merge.FIFO_DEPTH) fail("output FIFO overflow");
       if (int'(dut.u_merge.credit) > dut.u_merge.FIFO_DEPTH) fail("credit above the FIFO depth");
       if (dut.u_merge.join_valid && !dut.u_merge.credited) fail("beat at the join with no request due");
@@ -400,7 +400,7 @@ module tb_egress;
     end
     if (open) fail($sformatf("%s: message %0d left open", name, open_message.id));
     if (dut.u_control.msg_pulses != tlast_count) fail($sformatf("%s: %0d msg_pulse for %0d tlast beats", name, dut.u_control.msg_pulses, tlast_count));
-    $display("PASS %-12s delivered %0d dropped %0d flushed %0d aborted %0d beats %0d cycles %0d", name, delivered, dropped, flushed, aborted, beats_out, cycle);
+    $display("PASS %s delivered %0d dropped %0d flushed %0d aborted %0d beats %0d cycles %0d", name, delivered, dropped, flushed, aborted, beats_out, cycle);
   endtask
 
   task automatic start(string name);
@@ -444,6 +444,10 @@ module tb_egress;
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(5);
+    // outputs known after reset, for a four-state simulator
+    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, dut.merge_upper_idle, dut.dispatch_upper_busy, dut.msg_pulse, dut.u_merge.ticket_ready, dut.req_valid, dut.bus_valid})) begin
+      fail("unknown output after reset");
+    end
     $display("test %s", name);
   endtask
 
