@@ -49,10 +49,13 @@ set_dont_touch [get_cells -hierarchical *u_clamp_*.g_bit*.u_clamp]
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 set_thread_count $::env(SYNTH_THREADS)
-synthesize
+
+# the inner stages and the hints guide eqcheck and leave the netlist as it is
+synthesize -stages $out_dir/hints
 
 report_results
 write_netlist -flat -paths $out_dir/otx_top.v
+write_hints $out_dir/hints
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 10 -format full > $out_dir/paths.rpt
