@@ -22,7 +22,7 @@ model:
 
 # testbench on the RTL through sign-off's own runner
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only bench,mutants --out build/signoff/mutants
@@ -36,7 +36,13 @@ place: synth
 checks:
 	scripts/run_steps.sh \
 	  floorplan "$(MAKE) -f tools/otx.mk check-floorplan" \
-	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad"
+	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad" \
+	  clamps "$(MAKE) check-clamps" \
+	  clamps_bad "$(MAKE) check-clamps-bad" \
+	  slvt "$(MAKE) check-slvt" \
+	  slvt_bad "$(MAKE) check-slvt-bad" \
+	  xcheck "$(MAKE) xcheck" \
+	  xcheck_bad "$(MAKE) xcheck-bad"
 
 # the project's CI: every step runs, and a failure fails unless signoff/pending lists its key
 ci:
@@ -45,5 +51,12 @@ ci:
 	  bench "$(MAKE) bench" \
 	  place "$(MAKE) place" \
 	  early "$(MAKE) -f tools/otx.mk flow-early" \
+	  equiv "$(MAKE) equiv" \
 	  floorplan "$(MAKE) -f tools/otx.mk check-floorplan" \
-	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad"
+	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad" \
+	  clamps "$(MAKE) check-clamps" \
+	  clamps_bad "$(MAKE) check-clamps-bad" \
+	  slvt "$(MAKE) check-slvt" \
+	  slvt_bad "$(MAKE) check-slvt-bad" \
+	  xcheck "$(MAKE) xcheck" \
+	  xcheck_bad "$(MAKE) xcheck-bad"

@@ -12,16 +12,15 @@ connect_supply_net VDD -ports VDD
 connect_supply_net VDD_SW -ports VDD_SW
 connect_supply_net VSS -ports VSS
 
-# always-on: dispatch, lanes 0 to 3, merge, control, clamps, the region's clock gate
+# always-on: dispatch, the lower lanes, merge, control, clamps, the region's clock gate
 create_power_domain PD_AON -include_scope
 set_domain_supply_net PD_AON -primary_power_net VDD -primary_ground_net VSS
 
-# switched: lanes 4 to 7 with their status stages, and the upper half's bus, request and chain stages
+# switched: the upper lanes (LANES / 2 and up, with LANES = 4) and the upper half's bus, request and
+# chain stages
 create_power_domain PD_UPPER -elements {
-  g_lane[4]
-  g_lane[5]
-  g_lane[6]
-  g_lane[7]
+  g_lane[2]
+  g_lane[3]
   g_half[1]
 }
 set_domain_supply_net PD_UPPER -primary_power_net VDD_SW -primary_ground_net VSS

@@ -83,6 +83,14 @@ module otx_fifo_gated #(
     count = count - COUNT_BITS'(pop_done);
   end
 
-  assign head_data = store[read_pointer];
+  // a plain index would read past the store at depths other than a power of two
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head_data = store[entry];
+      end
+    end
+  end
 
 endmodule

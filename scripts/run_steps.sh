@@ -31,5 +31,6 @@ while [ $# -ge 2 ]; do
 done
 echo
 printf '%s\n' "${summary[@]}"
-echo "steps: $passed passed, $failed failed, $listed listed as pending"
+echo "$listed failing steps listed in signoff/pending"
+echo "steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

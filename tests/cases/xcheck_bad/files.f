@@ -1,0 +1,1 @@
+tests/cases/xcheck_bad/xcheck_bad.sv
