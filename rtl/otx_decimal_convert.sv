@@ -10,25 +10,23 @@ module otx_decimal_convert #(
   input  logic [SIDE_WIDTH-1:0] side_in,
 
   output logic                  valid_out,
-  output logic [79:0]           digits,
+  output logic [19:0][3:0]      digits,
   output logic [SIDE_WIDTH-1:0] side_out,
   output logic                  busy
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 7;
 
   // input bits consumed by the end of each stage
   function automatic int boundary(input int stage);
     case (stage)
       0: return 0;
-      1: return 4;
-      2: return 12;
-      3: return 20;
-      4: return 28;
-      5: return 36;
-      6: return 43;
-      7: return 50;
-      8: return 57;
+      1: return 6;
+      2: return 16;
+      3: return 25;
+      4: return 34;
+      5: return 44;
+      6: return 54;
       default: return 64;
     endcase
   endfunction
@@ -69,17 +67,52 @@ module otx_decimal_convert #(
 
   localparam logic [63:0][19:0] FIX = fix_masks();
 
-  // add 3 to a digit of 5 or more; codes 10 to 15 never occur
-  function automatic logic [3:0] add_three(input logic [3:0] d);
-    logic high;
-    high = d[3] | (d[2] & d[1]) | (d[2] & d[0]);
-    add_three[3] = high;
-    add_three[2] = (d[2] & ~d[1] & ~d[0]) | (d[3] & d[0]);
-    add_three[1] = high ? (d[0] ? d[1] : d[3]) : d[1];
-    add_three[0] = d[0] ^ high;
+  // A digit v is held as {half, parity} with v = 2 * half + parity. The half
+  // (0 to 4) uses the code 000, 001, 011, 100, 110, which maps to fewer cells
+  // than binary. A doubling step turns the half into v mod 5, carries v >= 5
+  // into the next digit and takes the carry of the digit below as parity.
+  function automatic logic [3:0] double_full(input logic [3:0] d, input logic carry_in);
+    logic p;
+    logic a0;
+    logic a1;
+    logic a2;
+    p = d[0];
+    a0 = d[1];
+    a1 = d[2];
+    a2 = d[3];
+    double_full[0] = carry_in;
+    double_full[1] = ((a0 ^ p) | a2) & ~a1;
+    double_full[2] = (a0 | p) & (a2 | ~p);
+    double_full[3] = (a0 & p) ^ a1;
   endfunction
 
-  // state word: decimal digits above, unconsumed binary below
+  // the same step for a digit known to be below 5
+  function automatic logic [3:0] double_low(input logic [2:0] d, input logic carry_in);
+    logic p;
+    logic a0;
+    logic a1;
+    p = d[0];
+    a0 = d[1];
+    a1 = d[2];
+    double_low[0] = carry_in;
+    double_low[1] = ~a1 & (a0 ^ p);
+    double_low[2] = a0 & ~p;
+    double_low[3] = a0 & (p | a1);
+  endfunction
+
+  // a digit of 5 or more carries into the next one
+  function automatic logic carry_out(input logic a2, input logic a1, input logic p);
+    carry_out = (a1 & p) | a2;
+  endfunction
+
+  function automatic logic [3:0] to_bcd(input logic [3:0] d);
+    to_bcd[0] = d[0];
+    to_bcd[1] = ~d[2] & (d[1] | d[3]);
+    to_bcd[2] = (d[2] & d[1]) | (d[3] & ~d[2]);
+    to_bcd[3] = d[3] & d[2];
+  endfunction
+
+  // state word: digits above, unconsumed binary below
   logic [143:0]          state_q [1:STAGES];
   logic                  valid_q [1:STAGES];
   logic [SIDE_WIDTH-1:0] side_q  [1:STAGES];
@@ -89,9 +122,9 @@ module otx_decimal_convert #(
     localparam int LAST = boundary(stage);
     localparam int KEEP_DIGITS = digit_count(LAST);
 
-    logic [143:0] first_word;
-    logic [143:0] last_word;
-    logic [143:0] keep;
+    logic [143:0]          first_word;
+    logic [143:0]          last_word;
+    logic [143:0]          keep;
     logic                  valid_prev;
     logic [SIDE_WIDTH-1:0] side_prev;
 
@@ -106,14 +139,23 @@ module otx_decimal_convert #(
     end
 
     always_comb begin
+      logic [143:0] word;
+      logic [20:0]  carry;
       last_word = first_word;
       for (int bits = FIRST; bits < LAST; bits++) begin
+        word = last_word;
+        carry[0] = word[63];
+        for (int d = 0; d < 20; d++) begin
+          carry[d+1] = FIX[bits][d] ? carry_out(word[64+4*d+3], word[64+4*d+2], word[64+4*d]) : 1'b0;
+        end
         for (int d = 0; d < 20; d++) begin
           if (FIX[bits][d]) begin
-            last_word[64+4*d +: 4] = add_three(last_word[64+4*d +: 4]);
+            last_word[64+4*d +: 4] = double_full(word[64+4*d +: 4], carry[d]);
+          end else begin
+            last_word[64+4*d +: 4] = double_low(word[64+4*d +: 3], carry[d]);
           end
         end
-        last_word = last_word << 1;
+        last_word[63:0] = {word[62:0], 1'b0};
       end
     end
 
@@ -128,9 +170,17 @@ module otx_decimal_convert #(
       end
     end
 
+    // the last stage hands on plain bcd
     always_ff @(posedge clk) begin
       if (advance) begin
-        state_q[stage] <= last_word & keep;
+        if (stage == STAGES) begin
+          for (int d = 0; d < 20; d++) begin
+            state_q[stage][64+4*d +: 4] <= to_bcd(last_word[64+4*d +: 4] & keep[64+4*d +: 4]);
+          end
+          state_q[stage][63:0] <= '0;
+        end else begin
+          state_q[stage] <= last_word & keep;
+        end
       end
     end
 
@@ -149,8 +199,13 @@ module otx_decimal_convert #(
     end
   end
 
+  always_comb begin
+    for (int d = 0; d < 20; d++) begin
+      digits[d] = state_q[STAGES][64+4*d +: 4];
+    end
+  end
+
   assign valid_out = valid_q[STAGES];
-  assign digits = state_q[STAGES][143:64];
   assign side_out = side_q[STAGES];
 
   always_comb begin

@@ -32,147 +32,140 @@ module otx_render
   output logic               render_idle
 );
 
-  typedef struct packed {
-    logic         head;
-    logic         tail;
-    logic         first;
-    logic         last;
-    logic         drop;
-    logic [4:0]   session;
-    logic         has_x;
-    logic         negative;
-    logic [4:0]   point;
-    logic [1:0]   x_taglen;
-    logic [15:0]  x_tag;
-    logic         has_y;
-    logic         y_first;
-    logic [1:0]   y_taglen;
-    logic [15:0]  y_tag;
-    logic [4:0]   y_len;
-    logic [167:0] text;
-  } lane_t;
+  localparam int TEXT_DEPTH = 3;
 
   typedef struct packed {
-    logic               head;
-    logic               tail;
-    logic               first;
-    logic               last;
-    logic               drop;
-    logic [4:0]         session;
-    logic [5:0]         frag_len;
-    logic [5:0]         pair_len;
-    logic [20:0][3:0]   frame;
-    logic [5:0][3:0]    prefix;
-    logic [4:0]         x_offset;
-    logic [5:0]         x_shift;
-    logic [207:0]       y_string;
-    logic [4:0]         y_offset;
-  } placed_t;
+    logic             first;
+    logic             last;
+    logic             drop;
+    logic [4:0]       session;
+    logic             head;
+    logic             tail;
+    logic             has_x;
+    logic             negative;
+    logic [4:0]       point;
+    logic [3:0][3:0]  x_tag;
+    logic [1:0]       x_taglen;
+    logic             has_y;
+    logic             y_first;
+    logic [4:0]       y_len;
+  } side_t;
 
   typedef struct packed {
-    logic               first;
-    logic               last;
-    logic               drop;
-    logic [4:0]         session;
-    logic [5:0]         len;
-    logic [53:0][7:0]   data;
-  } pair_t;
+    logic             first;
+    logic             last;
+    logic             drop;
+    logic [4:0]       session;
+    logic             emits;
+    logic [5:0]       length;
+    logic [4:0]       keep;
+    logic [20:0][3:0] frame;
+    logic [2:0][2:0]  align;
+    logic             negative;
+    logic [3:0][3:0]  x_tag;
+    logic [1:0]       x_taglen;
+    logic             x_at_zero;
+    logic             y_at_zero;
+    logic             x_second;
+    logic             y_second;
+    logic [2:0][2:0]  shift;
+  } placing_t;
+
+  // text field string: tag, equals sign, text, soh
+  typedef logic [25:0][7:0] text_t;
 
   logic advance;
 
   // slot classes
   logic [1:0] numeric_type;
   logic [1:0] string_type;
-  logic [1:0] numeric;
-  logic [1:0] textual;
-  logic [1:0] bad_price;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic [3:0]  kind;
-    logic [71:0] bytes;
-    logic        is_null;
-    logic        exponent_ok;
-
-    assign kind = fld_type[s];
-    assign bytes = fld_data[s][71:0];
-
-    always_comb begin
-      case (kind)
-        TYPE_U8: is_null = &bytes[7:0];
-        TYPE_U16: is_null = &bytes[15:0];
-        TYPE_U32: is_null = &bytes[31:0];
-        TYPE_U64: is_null = &bytes[63:0];
-        TYPE_I8: is_null = bytes[7:0] == 8'h80;
-        TYPE_I16: is_null = bytes[15:0] == 16'h8000;
-        TYPE_I32: is_null = bytes[31:0] == 32'h8000_0000;
-        TYPE_I64, TYPE_PRICE: is_null = bytes[63:0] == 64'h8000_0000_0000_0000;
-        default: is_null = bytes[7:0] == 8'h00;
-      endcase
-    end
-
-    // exponent -18 to 0
-    assign exponent_ok = (bytes[71:64] == 8'h00) || (bytes[71:64] >= 8'hee);
-
-    always_comb begin
-      numeric_type[s] = fld_en[s] && ((kind >= TYPE_U8 && kind <= TYPE_I64) || kind == TYPE_PRICE);
-      string_type[s] = fld_en[s] && (kind == TYPE_CHAR || kind == TYPE_TEXT);
-      numeric[s] = numeric_type[s] && !is_null && (kind != TYPE_PRICE || exponent_ok);
-      textual[s] = string_type[s] && !is_null;
-      bad_price[s] = fld_en[s] && kind == TYPE_PRICE && !is_null && !exponent_ok;
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      numeric_type[s] = fld_en[s]
+          && ((fld_type[s] >= TYPE_U8 && fld_type[s] <= TYPE_I64) || fld_type[s] == TYPE_PRICE);
+      string_type[s] = fld_en[s] && (fld_type[s] == TYPE_CHAR || fld_type[s] == TYPE_TEXT);
     end
   end
 
-  // two numbers or two strings take two entries: slot 0 first, then slot 1 with the flags
+  // two numbers or two strings go in two steps, slot 0 first
   logic phase_q;
-  logic fault_q;
   logic split;
   logic x_slot;
   logic y_slot;
-  logic has_x;
-  logic has_y;
-  logic entry_valid;
-  logic accept;
 
+  // The slot choices are written out for speed: with slot 0 a number, the
+  // number is in slot 1 only in the second step of a split pair. The text
+  // choice is the same with the classes swapped.
   always_comb begin
     split = (&numeric_type) || (&string_type);
-    x_slot = split ? phase_q : !numeric_type[0];
-    y_slot = split ? phase_q : !string_type[0];
-    has_x = numeric[x_slot];
-    has_y = textual[y_slot];
-    entry_valid = fld_valid && (split || has_x || has_y || fld_first || fld_last);
-    fld_ready = advance && (phase_q || !split);
-    accept = fld_valid && fld_ready;
+    x_slot = !numeric_type[0] || (phase_q && numeric_type[1]);
+    y_slot = !string_type[0] || (phase_q && string_type[1]);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_q <= 1'b0;
-    end else if (advance && fld_valid && split) begin
-      phase_q <= !phase_q;
+  // one-hot base-3 digits of a shift of 0 to 26
+  function automatic logic [2:0][2:0] ternary(input logic [4:0] value);
+    for (int i = 0; i < 3; i++) begin
+      ternary[0][i] = (int'(value) % 3) == i;
+      ternary[1][i] = ((int'(value) / 3) % 3) == i;
+      ternary[2][i] = (int'(value) / 9) == i;
     end
-  end
+  endfunction
 
-  // a bad price exponent drops the message at its last transfer
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fault_q <= 1'b0;
-    end else if (accept) begin
-      fault_q <= !fld_last && (fault_q || (|bad_price));
+  // log-depth prefix networks
+  function automatic logic [63:0] prefix_or(input logic [63:0] bits);
+    prefix_or = bits;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          prefix_or[i] = prefix_or[i] | prefix_or[(i & ~((2 << level) - 1)) + (1 << level) - 1];
+        end
+      end
     end
-  end
+  endfunction
+
+  function automatic logic [19:0] prefix_and(input logic [19:0] bits);
+    prefix_and = bits;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 20; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          prefix_and[i] = prefix_and[i] & prefix_and[(i & ~((2 << level) - 1)) + (1 << level) - 1];
+        end
+      end
+    end
+  endfunction
 
   // number to convert
   logic [3:0]  x_kind;
   logic [71:0] x_bytes;
-  logic [63:0] x_raw;
+  logic        x_null;
+  logic        exponent_ok;
+  logic        has_x;
+  logic        bad_price;
   logic        x_negative;
-  logic [63:0] x_magnitude;
+  logic [63:0] x_raw;
   logic [4:0]  x_point;
 
   assign x_kind = fld_type[x_slot];
   assign x_bytes = fld_data[x_slot][71:0];
 
   always_comb begin
+    case (x_kind)
+      TYPE_U8: x_null = &x_bytes[7:0];
+      TYPE_U16: x_null = &x_bytes[15:0];
+      TYPE_U32: x_null = &x_bytes[31:0];
+      TYPE_U64: x_null = &x_bytes[63:0];
+      TYPE_I8: x_null = x_bytes[7:0] == 8'h80;
+      TYPE_I16: x_null = x_bytes[15:0] == 16'h8000;
+      TYPE_I32: x_null = x_bytes[31:0] == 32'h8000_0000;
+      default: x_null = x_bytes[63:0] == 64'h8000_0000_0000_0000;
+    endcase
+
+    // exponent -18 to 0
+    exponent_ok = (x_bytes[71:64] == 8'h00) || (x_bytes[71:64] >= 8'hee);
+    has_x = numeric_type[x_slot] && !x_null && (x_kind != TYPE_PRICE || exponent_ok);
+    bad_price = numeric_type[x_slot] && x_kind == TYPE_PRICE && !x_null && !exponent_ok;
+
     case (x_kind)
       TYPE_U8: x_raw = {56'd0, x_bytes[7:0]};
       TYPE_U16: x_raw = {48'd0, x_bytes[15:0]};
@@ -183,245 +176,406 @@ module otx_render
       default: x_raw = x_bytes[63:0];
     endcase
     x_negative = x_raw[63] && ((x_kind >= TYPE_I8 && x_kind <= TYPE_I64) || x_kind == TYPE_PRICE);
-    x_magnitude = (x_raw ^ {64{x_negative}}) + 64'(x_negative);
     x_point = (x_kind == TYPE_PRICE) ? 5'(8'd0 - x_bytes[71:64]) : 5'd0;
   end
 
-  // text up to the first nul or its size, soh behind it
-  logic [3:0]   y_kind;
-  logic [159:0] y_bytes;
-  logic [4:0]   y_limit;
-  logic [19:0]  y_keep;
-  logic [4:0]   y_count;
-  logic [167:0] y_text;
+  // text field string
+  logic [159:0]     y_bytes;
+  logic             has_y;
+  logic [19:0]      y_keep;
+  logic [4:0]       y_count;
+  logic [1:0]       y_taglen;
+  logic [20:0][7:0] y_text;
+  text_t            y_entry;
 
-  assign y_kind = fld_type[y_slot];
   assign y_bytes = fld_data[y_slot];
+  assign has_y = string_type[y_slot] && y_bytes[7:0] != 8'h00;
+  assign y_taglen = fld_taglen[y_slot];
 
+  // text up to the first nul or its size
   always_comb begin
-    logic run;
-    if (y_kind == TYPE_CHAR) begin
-      y_limit = 5'd1;
-    end else if (fld_size[y_slot] > 5'd20) begin
-      y_limit = 5'd20;
-    end else begin
-      y_limit = fld_size[y_slot];
-    end
-    run = 1'b1;
+    logic [19:0] nonzero;
+    logic [19:0] in_size;
+
     for (int i = 0; i < 20; i++) begin
-      run = run && (|y_bytes[8*i +: 8]) && (5'(i) < y_limit);
-      y_keep[i] = run;
+      nonzero[i] = |y_bytes[8*i +: 8];
+      in_size[i] = (fld_type[y_slot] == TYPE_CHAR) ? (i == 0) : (5'(i) < fld_size[y_slot]);
     end
-    y_count = 5'd20;
-    for (int i = 19; i >= 0; i--) begin
-      if (!y_keep[i]) begin
-        y_count = 5'(i);
+    y_keep = prefix_and(nonzero) & in_size;
+
+    y_count = 5'd0;
+    for (int i = 1; i <= 20; i++) begin
+      if (y_keep[i-1] && (i == 20 || !y_keep[i])) begin
+        y_count = y_count | 5'(i);
       end
     end
+  end
+
+  always_comb begin
     for (int i = 0; i < 21; i++) begin
       if (i < 20 && y_keep[i]) begin
-        y_text[8*i +: 8] = y_bytes[8*i +: 8];
+        y_text[i] = y_bytes[8*i +: 8];
       end else if (i == 0 || y_keep[i-1]) begin
-        y_text[8*i +: 8] = 8'h01;
+        y_text[i] = 8'h01;
       end else begin
-        y_text[8*i +: 8] = 8'h00;
+        y_text[i] = 8'h00;
+      end
+    end
+    for (int k = 0; k < 26; k++) begin
+      y_entry[k] = 8'h00;
+      for (int t = 0; t < 4; t++) begin
+        if (int'(y_taglen) == t) begin
+          if (k <= t) begin
+            y_entry[k] = {4'h3, fld_tag[y_slot][8*k +: 4]};
+          end else if (k == t + 1) begin
+            y_entry[k] = 8'h3d;
+          end else if (k - t - 2 < 21) begin
+            y_entry[k] = y_text[k-t-2];
+          end
+        end
       end
     end
   end
 
-  // converter with the rest of the entry alongside
-  lane_t  lane_in;
-  lane_t  lane_out;
-  logic   lane_valid;
-  logic   convert_busy;
-  logic [79:0] digits;
+  // steps and acceptance
+  logic text_full;
+  logic step;
+  logic entry_valid;
+  logic text_push;
+  logic fault_q;
 
   always_comb begin
-    lane_in.head = split && !phase_q;
-    lane_in.tail = split && phase_q;
-    lane_in.first = fld_first;
-    lane_in.last = fld_last;
-    lane_in.drop = fld_last && (fld_drop || fault_q || (|bad_price));
-    lane_in.session = fld_session;
-    lane_in.has_x = has_x;
-    lane_in.negative = x_negative;
-    lane_in.point = x_point;
-    lane_in.x_taglen = fld_taglen[x_slot];
-    for (int i = 0; i < 4; i++) begin
-      lane_in.x_tag[4*i +: 4] = fld_tag[x_slot][8*i +: 4];
-      lane_in.y_tag[4*i +: 4] = fld_tag[y_slot][8*i +: 4];
-    end
-    lane_in.has_y = has_y;
-    lane_in.y_first = !y_slot;
-    lane_in.y_taglen = fld_taglen[y_slot];
-    lane_in.y_len = 5'(fld_taglen[y_slot]) + 5'd3 + y_count;
-    lane_in.text = y_text;
+    step = fld_valid && advance && !(has_y && text_full);
+    fld_ready = step && (phase_q || !split);
+    entry_valid = step && (split || has_x || has_y || fld_first || fld_last);
+    text_push = step && has_y;
   end
 
-  otx_decimal_convert #(
-    .SIDE_WIDTH($bits(lane_t))
-  ) u_convert (
-    .clk       (clk),
-    .rst       (rst),
-    .advance   (advance),
-    .valid_in  (entry_valid),
-    .value     (x_magnitude),
-    .side_in   (lane_in),
-    .valid_out (lane_valid),
-    .digits    (digits),
-    .side_out  (lane_out),
-    .busy      (convert_busy)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= 1'b0;
+    end else if (step && split) begin
+      phase_q <= !phase_q;
+    end
+  end
 
-  // digit analysis and field strings
-  placed_t placed_d;
-  placed_t placed_q;
-  logic    placed_valid_q;
+  // a bad price exponent drops the message at its last transfer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fault_q <= 1'b0;
+    end else if (step) begin
+      fault_q <= !(fld_ready && fld_last) && (fault_q || bad_price);
+    end
+  end
 
-  otx_render_format u_format (
-    .digits   (digits),
-    .has_x    (lane_out.has_x),
-    .negative (lane_out.negative),
-    .point    (lane_out.point),
-    .x_tag    (lane_out.x_tag),
-    .x_taglen (lane_out.x_taglen),
-    .has_y    (lane_out.has_y),
-    .y_first  (lane_out.y_first),
-    .y_tag    (lane_out.y_tag),
-    .y_taglen (lane_out.y_taglen),
-    .y_len    (lane_out.y_len),
-    .text     (lane_out.text),
-    .tail     (lane_out.tail),
-    .half_len (placed_q.frag_len[4:0]),
-    .frame    (placed_d.frame),
-    .prefix   (placed_d.prefix),
-    .x_offset (placed_d.x_offset),
-    .x_shift  (placed_d.x_shift),
-    .y_string (placed_d.y_string),
-    .y_offset (placed_d.y_offset),
-    .frag_len (placed_d.frag_len),
-    .pair_len (placed_d.pair_len)
-  );
+  side_t side_in;
 
   always_comb begin
-    placed_d.head = lane_out.head;
-    placed_d.tail = lane_out.tail;
-    placed_d.first = lane_out.first;
-    placed_d.last = lane_out.last;
-    placed_d.drop = lane_out.drop;
-    placed_d.session = lane_out.session;
+    side_in.first = fld_first;
+    side_in.last = fld_last;
+    side_in.drop = fld_last && (fld_drop || fault_q || bad_price);
+    side_in.session = fld_session;
+    side_in.head = split && !phase_q;
+    side_in.tail = split && phase_q;
+    side_in.has_x = has_x;
+    side_in.negative = x_negative;
+    side_in.point = x_point;
+    for (int i = 0; i < 4; i++) begin
+      side_in.x_tag[i] = fld_tag[x_slot][8*i +: 4];
+    end
+    side_in.x_taglen = fld_taglen[x_slot];
+    side_in.has_y = has_y;
+    side_in.y_first = !y_slot;
+    side_in.y_len = 5'(y_taglen) + 5'd3 + y_count;
+  end
+
+  // Input register. The slot choice and the sign extension fill a cycle, so
+  // the negation waits for the next one.
+  logic [63:0] entry_raw_q;
+  side_t       entry_side_q;
+  logic        entry_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid_q <= 1'b0;
+    end else if (advance) begin
+      entry_valid_q <= entry_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      placed_q <= placed_d;
+      entry_raw_q <= x_raw;
+      entry_side_q <= side_in;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      placed_valid_q <= 1'b0;
-    end else if (advance) begin
-      placed_valid_q <= lane_valid;
-    end
-  end
+  // two's complement: bits above the lowest set bit are inverted
+  logic [63:0] magnitude;
 
-  // placement, and the first half of a split pair
-  logic [53:0][7:0] fragment;
-  logic [26:0][7:0] half_q;
-  pair_t            pair_d;
-  logic             emit;
+  assign magnitude = entry_raw_q
+      ^ ({64{entry_side_q.negative}} & (prefix_or(entry_raw_q) << 1));
 
-  otx_render_place u_place (
-    .frame    (placed_q.frame),
-    .prefix   (placed_q.prefix),
-    .x_offset (placed_q.x_offset),
-    .x_shift  (placed_q.x_shift),
-    .y_string (placed_q.y_string),
-    .y_offset (placed_q.y_offset),
-    .fragment (fragment)
+  // converter with the small fields alongside
+  side_t            side_out;
+  logic             convert_valid;
+  logic             convert_busy;
+  logic [19:0][3:0] digits;
+
+  otx_decimal_convert #(
+    .SIDE_WIDTH($bits(side_t))
+  ) u_convert (
+    .clk       (clk),
+    .rst       (rst),
+    .advance   (advance),
+    .valid_in  (entry_valid_q),
+    .value     (magnitude),
+    .side_in   (entry_side_q),
+    .valid_out (convert_valid),
+    .digits    (digits),
+    .side_out  (side_out),
+    .busy      (convert_busy)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance && placed_valid_q && placed_q.head) begin
-      half_q <= fragment[26:0];
-    end
-  end
+  // digit analysis
+  logic [4:0]      x_len;
+  logic [2:0][2:0] x_behind;
+  placing_t        analysed;
+
+  otx_render_format u_format (
+    .digits   (digits),
+    .has_x    (side_out.has_x),
+    .negative (side_out.negative),
+    .point    (side_out.point),
+    .taglen   (side_out.x_taglen),
+    .frame    (analysed.frame),
+    .align    (analysed.align),
+    .length   (x_len),
+    .behind   (x_behind)
+  );
+
+  // roles in the pair; a split pair places its second half behind the first
+  logic            push;
+  logic [4:0]      y_len;
+  logic [2:0][2:0] y_behind;
+  logic [4:0]      half_len;
+  logic [2:0][2:0] half_behind;
+  logic [4:0]      head_len_q;
+  logic [2:0][2:0] head_behind_q;
+  logic            behind_head;
+
+  assign y_len = side_out.has_y ? side_out.y_len : 5'd0;
+
+  assign y_behind = ternary(side_out.y_len - 5'd3);
 
   always_comb begin
-    pair_d.first = placed_q.first;
-    pair_d.last = placed_q.last;
-    pair_d.drop = placed_q.drop;
-    pair_d.session = placed_q.session;
-    pair_d.len = placed_q.pair_len;
-    pair_d.data = fragment;
-    if (placed_q.tail) begin
-      pair_d.data[26:0] = fragment[26:0] | half_q;
+    half_len = side_out.has_x ? x_len : y_len;
+    half_behind = side_out.has_x ? x_behind : y_behind;
+    behind_head = side_out.tail && head_len_q != 5'd0;
+
+    analysed.first = side_out.first;
+    analysed.last = side_out.last;
+    analysed.drop = side_out.drop;
+    analysed.session = side_out.session;
+    analysed.length = 6'(x_len) + 6'(y_len) + (behind_head ? 6'(head_len_q) : 6'd0);
+    analysed.emits = !side_out.head && (analysed.length != 6'd0 || side_out.first || side_out.last);
+    analysed.keep = side_out.tail ? head_len_q : 5'd0;
+    analysed.negative = side_out.negative;
+    analysed.x_tag = side_out.x_tag;
+    analysed.x_taglen = side_out.x_taglen;
+    analysed.x_at_zero = side_out.has_x && !behind_head && !(side_out.has_y && side_out.y_first);
+    analysed.y_at_zero = side_out.has_y && !behind_head && !(side_out.has_x && !side_out.y_first);
+    analysed.x_second = side_out.has_x && !analysed.x_at_zero;
+    analysed.y_second = side_out.has_y && !analysed.y_at_zero;
+    if (behind_head) begin
+      analysed.shift = head_behind_q;
+    end else if (analysed.x_at_zero) begin
+      analysed.shift = x_behind;
+    end else begin
+      analysed.shift = y_behind;
     end
-    emit = advance && placed_valid_q && !placed_q.head
-        && (placed_q.pair_len != 6'd0 || placed_q.first || placed_q.last);
   end
 
-  // output register and skid; the pipeline moves only while the skid is empty
-  pair_t out_q;
-  pair_t skid_q;
-  logic  out_valid_q;
-  logic  skid_valid_q;
-  logic  out_open;
+  always_ff @(posedge clk) begin
+    if (push && side_out.head) begin
+      head_len_q <= half_len;
+      head_behind_q <= half_behind;
+    end
+  end
+
+  // Placement register with a skid behind it. The pipeline ahead moves only
+  // while the skid is empty, so its enable comes from a flip-flop and not
+  // from pair_ready.
+  placing_t main_q;
+  placing_t skid_q;
+  logic     main_valid_q;
+  logic     skid_valid_q;
+  logic     pop;
+  logic     main_load;
+  logic     out_open;
+  logic     out_valid_q;
 
   assign advance = !skid_valid_q;
   assign out_open = !out_valid_q || pair_ready;
 
+  always_comb begin
+    push = advance && convert_valid;
+    pop = main_valid_q && out_open;
+    main_load = !main_valid_q || pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (main_load) begin
+        main_valid_q <= skid_valid_q || push;
+        skid_valid_q <= 1'b0;
+      end else if (push) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_load && (skid_valid_q || push)) begin
+      main_q <= skid_valid_q ? skid_q : analysed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && !main_load) begin
+      skid_q <= analysed;
+    end
+  end
+
+  // Text buffer. A text holds its entry from acceptance to placement, so a
+  // fourth text in flight stalls the front.
+  text_t                            text_q [TEXT_DEPTH];
+  logic [TEXT_DEPTH-1:0]            text_write_q;
+  logic [TEXT_DEPTH-1:0]            text_read_q;
+  logic [$clog2(TEXT_DEPTH+1)-1:0]  text_count_q;
+  logic                             text_pop;
+  text_t                            text_head;
+
+  assign text_full = text_count_q == $bits(text_count_q)'(TEXT_DEPTH);
+
+  always_comb begin
+    text_pop = pop && (main_q.y_at_zero || main_q.y_second);
+    text_head = text_q[0];
+    for (int i = 1; i < TEXT_DEPTH; i++) begin
+      if (text_read_q[i]) begin
+        text_head = text_q[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      text_write_q <= TEXT_DEPTH'(1);
+      text_read_q <= TEXT_DEPTH'(1);
+      text_count_q <= '0;
+    end else begin
+      if (text_push) begin
+        text_write_q <= {text_write_q[TEXT_DEPTH-2:0], text_write_q[TEXT_DEPTH-1]};
+      end
+      if (text_pop) begin
+        text_read_q <= {text_read_q[TEXT_DEPTH-2:0], text_read_q[TEXT_DEPTH-1]};
+      end
+      if (text_push && !text_pop) begin
+        text_count_q <= text_count_q + 1'b1;
+      end else if (text_pop && !text_push) begin
+        text_count_q <= text_count_q - 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < TEXT_DEPTH; i++) begin : g_text
+    always_ff @(posedge clk) begin
+      if (text_push && text_write_q[i]) begin
+        text_q[i] <= y_entry;
+      end
+    end
+  end
+
+  // placement
+  logic [53:0][7:0] placed;
+
+  otx_render_place u_place (
+    .frame     (main_q.frame),
+    .align     (main_q.align),
+    .x_tag     (main_q.x_tag),
+    .x_taglen  (main_q.x_taglen),
+    .negative  (main_q.negative),
+    .text      (text_head),
+    .x_at_zero (main_q.x_at_zero),
+    .y_at_zero (main_q.y_at_zero),
+    .x_second  (main_q.x_second),
+    .y_second  (main_q.y_second),
+    .shift     (main_q.shift),
+    .data      (placed)
+  );
+
+  // output register; the first half of a split pair waits in it
+  logic [53:0][7:0] out_data_q;
+  logic             out_first_q;
+  logic             out_last_q;
+  logic             out_drop_q;
+  logic [4:0]       out_session_q;
+  logic [5:0]       out_len_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else if (out_open) begin
-      out_valid_q <= skid_valid_q || emit;
-      skid_valid_q <= 1'b0;
-    end else begin
-      skid_valid_q <= skid_valid_q || emit;
+      out_valid_q <= pop && main_q.emits;
     end
   end
 
   // pair fields are cleared at reset so that none is unknown, the bytes are not
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_q.first <= 1'b0;
-      out_q.last <= 1'b0;
-      out_q.drop <= 1'b0;
-      out_q.session <= 5'd0;
-      out_q.len <= 6'd0;
-    end else if (out_open) begin
-      out_q.first <= skid_valid_q ? skid_q.first : pair_d.first;
-      out_q.last <= skid_valid_q ? skid_q.last : pair_d.last;
-      out_q.drop <= skid_valid_q ? skid_q.drop : pair_d.drop;
-      out_q.session <= skid_valid_q ? skid_q.session : pair_d.session;
-      out_q.len <= skid_valid_q ? skid_q.len : pair_d.len;
+      out_first_q <= 1'b0;
+      out_last_q <= 1'b0;
+      out_drop_q <= 1'b0;
+      out_session_q <= 5'd0;
+      out_len_q <= 6'd0;
+    end else if (pop) begin
+      out_first_q <= main_q.first;
+      out_last_q <= main_q.last;
+      out_drop_q <= main_q.drop;
+      out_session_q <= main_q.session;
+      out_len_q <= main_q.length;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_open) begin
-      out_q.data <= skid_valid_q ? skid_q.data : pair_d.data;
-    end
-  end
+  // the second half of a split pair leaves the bytes of the first one alone
+  for (genvar q = 0; q < 54; q++) begin : g_out
+    logic keep;
 
-  always_ff @(posedge clk) begin
-    if (emit && !out_open) begin
-      skid_q <= pair_d;
+    if (q < 27) begin : g_head
+      assign keep = 5'(q) < main_q.keep;
+    end else begin : g_free
+      assign keep = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop && !keep) begin
+        out_data_q[q] <= placed[q];
+      end
     end
   end
 
   assign pair_valid = out_valid_q;
-  assign pair_first = out_q.first;
-  assign pair_last = out_q.last;
-  assign pair_drop = out_q.drop;
-  assign pair_session = out_q.session;
-  assign pair_len = 7'(out_q.len);
-  assign pair_data = {80'd0, out_q.data};
+  assign pair_first = out_first_q;
+  assign pair_last = out_last_q;
+  assign pair_drop = out_drop_q;
+  assign pair_session = out_session_q;
+  assign pair_len = 7'(out_len_q);
+  assign pair_data = {80'd0, out_data_q};
 
-  assign render_idle = !convert_busy && !placed_valid_q && !out_valid_q && !skid_valid_q
-      && !phase_q && !fault_q;
+  assign render_idle = !entry_valid_q && !convert_busy && !main_valid_q && !skid_valid_q
+      && !out_valid_q && !phase_q && !fault_q;
 
 endmodule

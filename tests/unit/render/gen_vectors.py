@@ -193,10 +193,24 @@ def random_field(rng):
     return Field(1, rng.choice([NONE, GROUP, 13, 14, 15]), random_tag(rng), rng.randrange(32), noise(rng, 20))
 
 
-def build_messages(rng, count):
+def text_field_or_number(rng):
+    pick = rng.random()
+    if pick < 0.45:
+        return text_field(rng, rng.randint(1, 20), bytes(rng.randrange(1, 256) for _ in range(20)))
+    if pick < 0.75:
+        return char_field(rng, rng.randrange(1, 256))
+    return number_field(rng, U64, log_uniform(rng, 64))
+
+
+def build_messages(rng, count, text_heavy):
     pool = directed_fields(rng)
     rng.shuffle(pool)
+
+    # texts back to back at the start, so that the text buffer of render fills
     messages = []
+    for _ in range(text_heavy):
+        transfers = [[text_field_or_number(rng) for _ in range(2)] for _ in range(rng.randint(3, 8))]
+        messages.append((transfers, False))
     while pool or len(messages) < count:
         transfers = []
         for _ in range(rng.randint(1, 8)):
@@ -250,13 +264,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--messages", type=int, default=500)
+    parser.add_argument("--text-heavy", type=int, default=0)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[2] / "cases" / "render")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    messages = build_messages(rng, args.messages)
+    messages = build_messages(rng, args.messages, args.text_heavy)
     records, pairs = expected_pairs(messages)
-    header = "# tests/unit/render/gen_vectors.py --seed %d --messages %d\n" % (args.seed, args.messages)
+    header = "# tests/unit/render/gen_vectors.py --seed %d --messages %d" % (args.seed, args.messages)
+    if args.text_heavy:
+        header += " --text-heavy %d" % args.text_heavy
+    header += "\n"
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "transfers.txt").write_text(header + "\n".join(transfer_lines(records)) + "\n")
     (args.out / "pairs.txt").write_text(header + "\n".join(pairs) + "\n")

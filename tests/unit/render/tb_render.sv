@@ -64,6 +64,7 @@ module tb_render;
   int        failed = 0;
   int        received = 0;
   int        mode = 0;
+  int        stalled_transfers = 0;
   logic      probing = 1'b0;
   longint    cycle = 0;
 
@@ -116,14 +117,40 @@ module tb_render;
     $fclose(fd);
   endtask
 
-  function automatic int cycles_needed(input transfer_t t);
+  // Steps of a transfer: two numbers or two strings take two, slot 0 first.
+  // A step with a text that renders needs a slot of the text buffer.
+  function automatic int step_texts(input transfer_t t, output logic [1:0] text);
     logic [1:0] numeric;
     logic [1:0] stringy;
     for (int s = 0; s < 2; s++) begin
       numeric[s] = t.en[s] && ((t.kind[s] >= TYPE_U8 && t.kind[s] <= TYPE_I64) || t.kind[s] == TYPE_PRICE);
       stringy[s] = t.en[s] && (t.kind[s] == TYPE_CHAR || t.kind[s] == TYPE_TEXT);
     end
-    return ((&numeric) || (&stringy)) ? 2 : 1;
+    if ((&numeric) || (&stringy)) begin
+      for (int s = 0; s < 2; s++) begin
+        text[s] = stringy[s] && t.data[s][7:0] != 8'h00;
+      end
+      return 2;
+    end
+    text[1] = 1'b0;
+    text[0] = stringy[0] ? t.data[0][7:0] != 8'h00 : stringy[1] && t.data[1][7:0] != 8'h00;
+    return 1;
+  endfunction
+
+  // text buffer model: a text taken in cycle c holds its slot until cycle c + latency
+  int     text_slots = 3;
+  longint latency = 0;
+  longint text_taken[$];
+
+  function automatic int slots_busy(input longint now);
+    int busy;
+    busy = 0;
+    foreach (text_taken[k]) begin
+      if (text_taken[k] > now - latency && text_taken[k] < now) begin
+        busy++;
+      end
+    end
+    return busy;
   endfunction
 
   // driver: mode 0 streams without gaps, mode 1 adds random gaps
@@ -150,25 +177,47 @@ module tb_render;
 
   task automatic drive(input int first_index, input int last_index);
     for (int i = first_index; i < last_index; i++) begin
-      transfer_t t;
-      int        held;
-      logic      taken;
+      transfer_t  t;
+      int         held;
+      int         expected_held;
+      int         steps;
+      int         step;
+      logic [1:0] text;
+      logic       taken;
       t = transfers[i];
       if (mode == 1 && $urandom_range(3) == 0) begin
         withdraw();
         repeat ($urandom_range(4)) settle();
       end
       present(t);
+      steps = step_texts(t, text);
+      step = 0;
+      expected_held = 0;
       held = 0;
       do begin
         held++;
         #1;
         taken = fld_ready;
+        if (mode == 0 && step < steps) begin
+          expected_held++;
+          if (!text[step] || slots_busy(cycle) < text_slots) begin
+            if (text[step]) begin
+              text_taken.push_back(cycle);
+            end
+            step++;
+          end
+        end
         settle();
       end while (!taken);
-      if (mode == 0 && held != cycles_needed(t)) begin
-        $display("rate: transfer %0d took %0d cycles, expected %0d", i, held, cycles_needed(t));
+      if (mode == 0 && held != expected_held) begin
+        $display("rate: transfer %0d took %0d cycles, expected %0d", i, held, expected_held);
         failed++;
+      end
+      if (mode == 0 && held > steps) begin
+        stalled_transfers++;
+      end
+      while (text_taken.size() > 0 && text_taken[0] < cycle - latency) begin
+        void'(text_taken.pop_front());
       end
     end
     withdraw();
@@ -258,7 +307,8 @@ module tb_render;
     while (!(pair_valid && pair_ready)) begin
       settle();
     end
-    $display("render latency: %0d cycles from acceptance to pair_valid", cycle - start);
+    latency = cycle - start;
+    $display("render latency: %0d cycles from acceptance to pair_valid", latency);
     if (pair_len != 7'd9 || pair_data[71:0] != 72'h01_35_34_33_32_31_3d_34_34) begin
       $display("latency probe: wrong pair %h", pair_data[79:0]);
       failed++;
@@ -301,6 +351,7 @@ module tb_render;
       failed++;
     end
     $display("render: %0d cycles with a pair held back", held_cycles);
+    $display("render: %0d transfers held by a full text buffer", stalled_transfers);
     $display("render: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "render unit test failed");
