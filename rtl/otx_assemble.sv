@@ -1,50 +1,44 @@
 module otx_assemble
   import otx_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst,
+  input  logic         clk,
+  input  logic         rst,
 
   // pair strings from render
-  input  logic                       pair_valid,
-  output logic                       pair_ready,
-  input  logic                       pair_first,
-  input  logic                       pair_last,
-  input  logic                       pair_drop,
-  input  logic [4:0]                 pair_session,
-  input  logic [6:0]                 pair_len,
-  input  logic [511:0]               pair_data,
+  input  logic         pair_valid,
+  output logic         pair_ready,
+  input  logic         pair_first,
+  input  logic         pair_last,
+  input  logic         pair_drop,
+  input  logic [4:0]   pair_session,
+  input  logic [6:0]   pair_len,
+  input  logic [511:0] pair_data,
 
-  // completed messages to lane egress
-  output logic                       push_valid,
-  output logic [BEAT_COUNT_BITS-1:0] push_beats,
-  output logic [4:0]                 push_last_bytes,
-  output logic [1:0]                 push_shift,
-  output logic                       push_extra,
-  output logic [4:0]                 push_session,
-  input  logic                       queue_full,
-  input  logic [6:0]                 ring_tail,
+  // ring_head passes a message when its header word is written, and egress
+  // has read every word before ring_tail
+  output logic [6:0]   ring_head,
+  input  logic [6:0]   ring_tail,
 
   // ring reads of lane egress, which win the port
-  input  logic                       read_valid,
-  input  logic [5:0]                 read_addr,
+  input  logic         read_valid,
+  input  logic [5:0]   read_addr,
 
   // assembly SRAM functional port
-  output logic                       ram_ce,
-  output logic                       ram_we,
-  output logic [5:0]                 ram_addr,
-  output logic [255:0]               ram_wdata,
+  output logic         ram_ce,
+  output logic         ram_we,
+  output logic [5:0]   ram_addr,
+  output logic [255:0] ram_wdata,
 
   // status
-  output logic                       drop_pulse,
-  output logic                       empty
+  output logic         drop_pulse,
+  output logic         empty
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     BODY,
     CLOSE,
     TRAILER,
-    FLUSH,
-    PUSH
+    FLUSH
   } state_t;
 
   // sum of 8=FIX.4.4<SOH>9=<SOH> modulo 256, digits excluded
@@ -52,21 +46,18 @@ module otx_assemble
   // 8=FIX.4.4<SOH>9=
   localparam logic [95:0] HEADER_PREFIX = 96'h3D39_0134_2E34_2E58_4946_3D38;
 
-  state_t       state;
-  logic         phase;
-  logic         in_message;
-  logic         drop;
-  logic [4:0]   session;
-  logic [11:0]  offset;
-  logic [15:0]  length_digits;
-  logic [6:0]   head;
-  logic [6:0]   fill_word;
-  logic [255:0] fill;
-  logic [7:0]   chunk_sum [4];
-  logic [7:0]   body_sum;
-  logic [9:0]   check_digits;
+  state_t      state;
+  logic        phase;
+  logic        in_message;
+  logic        drop;
+  logic [4:0]  session;
+  logic [11:0] offset;
+  logic [15:0] length_digits;
+  logic [6:0]  head;
+  logic [6:0]  fill_word;
+  logic [7:0]  body_sum;
+  logic [9:0]  check_digits;
 
-  // decimal helpers
   function automatic logic [15:0] add_decimal(input logic [15:0] digits, input logic [5:0] value);
     logic [3:0] addend [4];
     logic [4:0] column;
@@ -96,14 +87,16 @@ module otx_assemble
   // A pair longer than 32 bytes is placed as two chunks, and render holds it
   // until the second. The trailer is placed as a chunk of 7 bytes that always
   // closes the word.
-  logic         long_pair;
-  logic         trailer_mode;
-  logic [5:0]   chunk_len;
-  logic [255:0] chunk;
-  logic [55:0]  trailer;
+  logic             long_pair;
+  logic             trailer_mode;
+  logic [5:0]       chunk_len;
+  logic [31:0][7:0] chunk;
+  logic [6:0][7:0]  trailer;
+  logic [1:0][31:0][7:0] halves;
 
   assign long_pair = pair_len > 7'd32;
   assign trailer_mode = state == TRAILER;
+  assign halves = pair_data;
 
   always_comb begin
     if (trailer_mode) begin
@@ -123,58 +116,78 @@ module otx_assemble
                     6'h0c, check_digits[9:8],
                     24'h3D3031};
 
-  // bytes past the chunk length are cleared for the checksum
+  // bytes past the chunk length are cleared for the checksum, and so that the
+  // ring holds zeros after the trailer
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      if (6'(j) >= chunk_len) begin
-        chunk[8*j +: 8] = 8'd0;
-      end else if (trailer_mode && j < 7) begin
-        chunk[8*j +: 8] = trailer[8*j +: 8];
-      end else if (phase) begin
-        chunk[8*j +: 8] = pair_data[256 + 8*j +: 8];
-      end else begin
-        chunk[8*j +: 8] = pair_data[8*j +: 8];
+      chunk[j] = '0;
+      if (6'(j) < chunk_len) begin
+        if (trailer_mode) begin
+          if (j < 7) begin
+            chunk[j] = trailer[j];
+          end
+        end else begin
+          chunk[j] = phase ? halves[1][j] : halves[0][j];
+        end
       end
     end
   end
 
   // placement rotator
-  logic [4:0]   position;
-  logic [6:0]   chunk_end;
-  logic         complete;
-  logic         spill;
-  logic [255:0] rotate_1;
-  logic [255:0] rotate_2;
-  logic [255:0] rotate_4;
-  logic [255:0] rotate_8;
-  logic [255:0] rotated;
-  logic [31:0]  below;
+  // The position is split into steps of 1, 3 and 9 bytes (0-2, 0-2, 0-3),
+  // which maps onto three- and four-input and-or cells.
+  logic [4:0]       position;
+  logic [2:0]       step_one;
+  logic [2:0]       step_three;
+  logic [3:0]       step_nine;
+  logic [6:0]       chunk_end;
+  logic             complete;
+  logic             spill;
+  logic [31:0][7:0] rotate_one;
+  logic [31:0][7:0] rotate_three;
+  logic [31:0][7:0] rotated;
+  logic [31:0]      below;
 
   assign position = offset[4:0];
   assign chunk_end = {2'b00, position} + {1'b0, chunk_len};
   assign complete = chunk_end >= 7'd32;
   assign spill = chunk_end > 7'd32;
 
-  assign rotate_1 = position[0] ? {chunk[247:0], chunk[255:248]} : chunk;
-  assign rotate_2 = position[1] ? {rotate_1[239:0], rotate_1[255:240]} : rotate_1;
-  assign rotate_4 = position[2] ? {rotate_2[223:0], rotate_2[255:224]} : rotate_2;
-  assign rotate_8 = position[3] ? {rotate_4[191:0], rotate_4[255:192]} : rotate_4;
-  assign rotated = position[4] ? {rotate_8[127:0], rotate_8[255:128]} : rotate_8;
-
   always_comb begin
+    step_one = 3'b001 << (position % 5'd3);
+    step_three = 3'b001 << (position / 5'd3 % 5'd3);
+    step_nine = 4'b0001 << (position / 5'd9);
+    for (int j = 0; j < 32; j++) begin
+      rotate_one[j] = '0;
+      for (int k = 0; k < 3; k++) begin
+        rotate_one[j] = rotate_one[j] | (chunk[(j - k) & 31] & {8{step_one[k]}});
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      rotate_three[j] = '0;
+      for (int k = 0; k < 3; k++) begin
+        rotate_three[j] = rotate_three[j] | (rotate_one[(j - 3 * k) & 31] & {8{step_three[k]}});
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      rotated[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        rotated[j] = rotated[j] | (rotate_three[(j - 9 * k) & 31] & {8{step_nine[k]}});
+      end
+    end
     for (int p = 0; p < 32; p++) begin
       below[p] = 5'(p) < position;
     end
   end
 
   // ring room and port
-  // A word is written only within 64 words of the oldest unread header, so
+  // A word is written only within 64 words of the oldest unread word, so
   // unread messages are never overwritten. Past BODY_MAX nothing is written
   // and the pointer stands, so an overlong message never waits on itself.
-  logic       fill_room;
-  logic       head_room;
-  logic       port_free;
-  logic       over;
+  logic fill_room;
+  logic head_room;
+  logic port_free;
+  logic over;
 
   assign fill_room = 7'(fill_word - ring_tail) < 7'd64;
   assign head_room = 7'(head - ring_tail) < 7'd64;
@@ -194,26 +207,27 @@ module otx_assemble
   assign body_write = body_go && complete && !over;
 
   // closing writes
+  // A discarded message leaves a header word of zeros, which egress reads as
+  // a message of no beats.
   logic discard;
   logic header_write;
   logic trailer_write;
   logic flush_write;
   logic finish;
-  logic complete_push;
-  logic discard_push;
 
   assign discard = drop || over;
-  assign header_write = state == CLOSE && !discard && port_free && head_room;
+  assign header_write = state == CLOSE && port_free && head_room;
   assign trailer_write = trailer_mode && port_free && fill_room;
   assign flush_write = state == FLUSH && port_free && fill_room;
-  assign finish = (trailer_write && !spill) || flush_write || state == PUSH;
-  assign complete_push = finish && !queue_full;
-  assign discard_push = state == CLOSE && discard && !queue_full;
+  assign finish = (trailer_write && !spill) || flush_write;
 
   // header word, right-aligned so that it ends at byte 31
-  logic [3:0]   digit [4];
-  logic [2:0]   digit_count;
-  logic [255:0] header_word;
+  logic [3:0]       digit [4];
+  logic [2:0]       digit_count;
+  logic [11:0]      message_bytes;
+  logic [5:0]       last_span;
+  logic [18:0]      status;
+  logic [31:0][7:0] header_word;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -230,34 +244,59 @@ module otx_assemble
     end
   end
 
+  // status bytes for egress, in bytes 0 to 2 of the header word: beats, bytes
+  // in the last beat, shift to the first header byte, one ring word past the
+  // last beat, session
+  // The message is 13 header bytes plus digits, the body and a 7-byte
+  // trailer. It takes one ring word more than beats when its last beat
+  // reaches past the end of the ring word that holds it.
+  assign message_bytes = offset + 12'd20 + {9'd0, digit_count};
+  assign last_span = {message_bytes[4:0] == 5'd0, message_bytes[4:0]} + {3'd0, 3'd4 - digit_count} + 6'd14;
+
   always_comb begin
-    header_word = '0;
-    header_word[255:248] = 8'h01;
-    for (int i = 0; i < 4; i++) begin
-      if (3'(i) < digit_count) begin
-        header_word[8*(30-i) +: 8] = {4'h3, digit[i]};
-      end
-    end
-    case (digit_count)
-      3'd4: header_word[8*15 +: 96] = HEADER_PREFIX;
-      3'd3: header_word[8*16 +: 96] = HEADER_PREFIX;
-      3'd2: header_word[8*17 +: 96] = HEADER_PREFIX;
-      default: header_word[8*18 +: 96] = HEADER_PREFIX;
-    endcase
+    status[5:0] = 6'((message_bytes + 12'd31) >> 5);
+    status[10:6] = message_bytes[4:0];
+    status[12:11] = 2'(3'd4 - digit_count);
+    status[13] = last_span >= 6'd32;
+    status[18:14] = session;
   end
 
-  // checksum, a partial sum for each quarter of the chunk
-  logic [7:0] chunk_total [4];
-  logic [7:0] header_sum;
+  always_comb begin
+    header_word = '0;
+    if (!discard) begin
+      header_word[2:0] = {5'd0, status};
+      header_word[31] = 8'h01;
+      for (int i = 0; i < 4; i++) begin
+        if (3'(i) < digit_count) begin
+          header_word[30 - i] = {4'h3, digit[i]};
+        end
+      end
+      case (digit_count)
+        3'd4: header_word[26:15] = HEADER_PREFIX;
+        3'd3: header_word[27:16] = HEADER_PREFIX;
+        3'd2: header_word[28:17] = HEADER_PREFIX;
+        default: header_word[29:18] = HEADER_PREFIX;
+      endcase
+    end
+  end
+
+  // checksum, a partial sum for each quarter of the chunk, added a cycle later
+  logic [7:0] quarter_total [4];
+  logic [7:0] quarter_sum [4];
   logic [7:0] body_total;
+  logic [7:0] header_sum;
   logic [7:0] check_sum;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      chunk_total[q] = '0;
-      for (int j = 8*q; j < 8*q + 8; j++) begin
-        chunk_total[q] = chunk_total[q] + chunk[8*j +: 8];
+      quarter_total[q] = '0;
+      for (int j = 8 * q; j < 8 * q + 8; j++) begin
+        quarter_total[q] = quarter_total[q] + chunk[j];
       end
+    end
+    body_total = body_sum;
+    for (int q = 0; q < 4; q++) begin
+      body_total = body_total + quarter_sum[q];
     end
   end
 
@@ -273,38 +312,12 @@ module otx_assemble
     end
   end
 
-  always_comb begin
-    body_total = body_sum;
-    for (int q = 0; q < 4; q++) begin
-      body_total = body_total + chunk_sum[q];
-    end
-  end
-
   assign check_sum = body_total + header_sum;
 
-  // entry for lane egress
-  // The message is 13 header bytes plus digits, the body and a 7-byte
-  // trailer. It takes one ring word more than beats when its last beat
-  // reaches past the end of the ring word that holds it.
-  logic [11:0] message_bytes;
-  logic [5:0]  last_span;
-
-  assign message_bytes = offset + 12'd20 + {9'd0, digit_count};
-  assign last_span = {message_bytes[4:0] == 5'd0, message_bytes[4:0]} + {3'd0, 3'd4 - digit_count} + 6'd14;
-
-  assign push_valid = complete_push || discard_push;
-  assign push_session = session;
-  assign push_beats = discard_push ? '0 : BEAT_COUNT_BITS'((message_bytes + 12'd31) >> 5);
-  assign push_last_bytes = message_bytes[4:0];
-  assign push_shift = 2'(3'd4 - digit_count);
-  assign push_extra = !discard_push && last_span >= 6'd32;
-
   // ram port
-  logic         write;
-  logic         use_fill;
+  logic write;
 
   assign write = body_write || header_write || trailer_write || flush_write;
-  assign use_fill = state == FLUSH;
   assign ram_ce = read_valid || write;
   assign ram_we = write;
 
@@ -318,23 +331,25 @@ module otx_assemble
     end
   end
 
+  // staging word
+  logic [31:0][7:0] fill;
+
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       if (state == CLOSE) begin
-        ram_wdata[8*p +: 8] = header_word[8*p +: 8];
-      end else if (use_fill || below[p]) begin
-        ram_wdata[8*p +: 8] = fill[8*p +: 8];
+        ram_wdata[8*p +: 8] = header_word[p];
+      end else if (state == FLUSH || below[p]) begin
+        ram_wdata[8*p +: 8] = fill[p];
       end else begin
-        ram_wdata[8*p +: 8] = rotated[8*p +: 8];
+        ram_wdata[8*p +: 8] = rotated[p];
       end
     end
   end
 
-  // staging word
   always_ff @(posedge clk) begin
     for (int p = 0; p < 32; p++) begin
       if ((body_go && (complete || !below[p])) || trailer_write) begin
-        fill[8*p +: 8] <= rotated[8*p +: 8];
+        fill[p] <= rotated[p];
       end
     end
   end
@@ -351,30 +366,17 @@ module otx_assemble
           end
         end
         CLOSE: begin
-          if (discard_push) begin
-            state <= BODY;
-          end else if (header_write) begin
-            state <= TRAILER;
+          if (header_write) begin
+            state <= discard ? BODY : TRAILER;
           end
         end
         TRAILER: begin
           if (trailer_write) begin
-            if (spill) begin
-              state <= FLUSH;
-            end else if (queue_full) begin
-              state <= PUSH;
-            end else begin
-              state <= BODY;
-            end
-          end
-        end
-        FLUSH: begin
-          if (flush_write) begin
-            state <= queue_full ? PUSH : BODY;
+            state <= spill ? FLUSH : BODY;
           end
         end
         default: begin
-          if (!queue_full) begin
+          if (flush_write) begin
             state <= BODY;
           end
         end
@@ -383,8 +385,12 @@ module otx_assemble
   end
 
   // running offset, alone in its cycle
+  logic message_end;
+
+  assign message_end = finish || (header_write && discard);
+
   always_ff @(posedge clk) begin
-    if (rst || push_valid) begin
+    if (rst || message_end) begin
       offset <= '0;
     end else if (body_go && !offset[11]) begin
       offset <= offset + {6'd0, chunk_len};
@@ -392,7 +398,7 @@ module otx_assemble
   end
 
   always_ff @(posedge clk) begin
-    if (rst || push_valid) begin
+    if (rst || message_end) begin
       length_digits <= '0;
     end else if (body_go) begin
       length_digits <= add_decimal(length_digits, chunk_len);
@@ -401,7 +407,7 @@ module otx_assemble
 
   // message flags
   always_ff @(posedge clk) begin
-    if (rst || push_valid) begin
+    if (rst || message_end) begin
       phase <= 1'b0;
       in_message <= 1'b0;
       drop <= 1'b0;
@@ -421,30 +427,43 @@ module otx_assemble
   end
 
   // ring pointers
+  // The head passes a message as soon as its header word is written. Egress
+  // then spends two cycles on the header word before its first request can
+  // read, and those free port cycles take the trailer and the flush.
+  logic trailer_spill;
+
+  assign trailer_spill = position > 5'd25;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       fill_word <= 7'd1;
-    end else if (discard_push) begin
+    end else if (header_write) begin
+      if (discard) begin
+        head <= head + 7'd1;
+        fill_word <= head + 7'd2;
+      end else begin
+        head <= fill_word + (trailer_spill ? 7'd2 : 7'd1);
+      end
+    end else if (finish) begin
       fill_word <= head + 7'd1;
-    end else if (complete_push) begin
-      head <= fill_word + 7'd1;
-      fill_word <= fill_word + 7'd2;
     end else if (body_write || (trailer_write && spill)) begin
       fill_word <= fill_word + 7'd1;
     end
   end
 
-  // checksum accumulation, one cycle behind the chunk
+  assign ring_head = head;
+
+  // checksum accumulation
   always_ff @(posedge clk) begin
-    if (rst || push_valid) begin
+    if (rst || message_end) begin
       for (int q = 0; q < 4; q++) begin
-        chunk_sum[q] <= '0;
+        quarter_sum[q] <= '0;
       end
       body_sum <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        chunk_sum[q] <= body_go ? chunk_total[q] : 8'd0;
+        quarter_sum[q] <= body_go ? quarter_total[q] : 8'd0;
       end
       body_sum <= body_total;
     end
@@ -461,7 +480,7 @@ module otx_assemble
     if (rst) begin
       drop_pulse <= 1'b0;
     end else begin
-      drop_pulse <= discard_push;
+      drop_pulse <= header_write && discard;
     end
   end
 

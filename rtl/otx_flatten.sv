@@ -80,13 +80,6 @@ module otx_flatten
     endcase
   endfunction
 
-  // window word whose frame holds the byte before end_pos
-  function automatic logic [1:0] window_for(input logic [6:0] end_pos);
-    logic [1:0] word;
-    word = 2'((end_pos - 7'd1) >> 5);
-    return (word == 2'd0) ? 2'd1 : word;
-  endfunction
-
   phase_t phase;
 
   // message
@@ -109,22 +102,16 @@ module otx_flatten
   logic        load_on;
   logic        load_request;
   logic [1:0]  load_word;
+  logic [3:0]  load_pick;
+  logic [3:0]  load_next;
+  logic [5:0]  word_addr;
   logic        load_landing;
   logic [1:0]  landing_word;
-  logic        settled_ok;
-  logic        settled_tail;
-  logic [1:0]  settled_k;
 
-  // window: bytes 8 to 31 of word k-1, then word k
-  logic [23:0][7:0] win_tail;
+  // window: one message word
   logic [31:0][7:0] win_word;
   logic [1:0]  win_k;
-  logic        win_word_ok;
-  logic        win_tail_ok;
   logic        win_ok;
-  logic [1:0]  win_want;
-  logic [7:0]  win_low;
-  logic [8:0]  win_high;
 
   // descriptor fetch and the two word stages
   fetch_t      fetch;
@@ -142,6 +129,7 @@ module otx_flatten
   logic [7:0]  s1_addr;
   logic [127:0] s1_word;
   logic        s1_half;
+  logic        group_gather;
   logic        s1_free;
   logic        s1_load;
   logic        s1_step;
@@ -156,10 +144,9 @@ module otx_flatten
 
   // walk
   logic [7:0]  base;
-  logic [7:0]  base_ten;
   logic        in_group;
   logic [7:0]  entries_left;
-  logic [15:0] entry_length;
+  logic [8:0]  entry_length;
   logic [7:0]  entry_first;
   logic [7:0]  entry_last;
   logic        loop_known;
@@ -177,16 +164,9 @@ module otx_flatten
   logic [1:0]       is_long;
   logic [1:0][4:0]  width;
   logic [1:0][8:0]  pos;
-  logic [5:0]       frame_flip;
-  logic [1:0][5:0]  index;
-  logic [5:0]       index_ten;
-  logic             slot_a;
   logic [1:0][8:0]  end_pos;
-  logic [1:0]       fits;
   logic [1:0]       beyond;
   logic [1:0]       end_slot;
-  logic [8:0]       group_end_pos;
-  logic             group_fit;
 
   // word decisions
   logic        header_a;
@@ -199,13 +179,7 @@ module otx_flatten
   logic        forced_end;
   logic        word_end;
   logic        bad;
-  logic        need0;
-  logic        need1;
-  logic        need_group;
-  logic        wait_window;
-  logic [1:0]  want_k;
   logic        split;
-  logic        swap;
   logic        en0;
   logic        en1;
   logic        final_word;
@@ -213,8 +187,8 @@ module otx_flatten
   logic [15:0] count_length;
   logic        group_empty;
   logic        group_bad;
-  logic        group_take;
   logic        group_start;
+  logic        group_emit;
   logic        entry_next;
   logic        desc_emit;
   logic        desc_last;
@@ -232,15 +206,45 @@ module otx_flatten
   logic        end_now;
   logic        redirect_now;
 
-  // extractors
-  logic [5:0]  a_index;
-  logic [5:0]  b_index;
-  logic [9:0][7:0] a_bytes;
-  logic [9:0][7:0] b_bytes;
+  // field streams and extractors
+  logic             long_here;
+  logic             long_start;
+  logic             long_step;
+  logic [6:0]       long_pos;
+  logic [4:0]       long_width;
+  logic [1:0]       stream_on;
+  logic [1:0][8:0]  stream_pos;
+  logic [1:0][4:0]  stream_width;
+  logic [1:0]       stream_cross;
+  logic [1:0][1:0]  stream_first;
+  logic [1:0][1:0]  stream_second;
+  logic [1:0]       got_first;
+  logic [1:0]       got_second;
+  logic [1:0]       need_first;
+  logic [1:0]       need_second;
+  logic [1:0]       take_first;
+  logic [1:0]       take_second;
+  logic [1:0]       left_first;
+  logic [1:0]       left_second;
+  logic [1:0][1:0]  next_word;
+  logic [1:0]       far;
+  logic             near;
+  logic             moved;
+  logic             gather;
+  logic             gathered;
+  logic [3:0]       wanted;
+  logic [4:0]       a_index;
+  logic [4:0]       b_index;
+  logic [9:0][7:0]  a_other;
+  logic [9:0][7:0]  b_other;
+  logic [9:0]       a_write;
+  logic [9:0]       b_write;
+  logic [9:0][7:0]  a_bytes;
+  logic [9:0][7:0]  b_bytes;
 
   // output registers
   logic [159:0] data0;
-  logic [127:0] data1;
+  logic [79:0]  data1;
 
   assign meta_bad = (length < 8'd8) || template_bad;
   assign out_ready = !fld_valid || fld_ready;
@@ -310,66 +314,61 @@ module otx_flatten
   end
 
   // window loads
+  // The word to load is chosen from the fields of the current step and
+  // registered, and the read goes out a cycle later, which keeps the
+  // descriptor decode off the SRAM address. The window is rewritten only when
+  // the load lands, so the old word can still be read in the cycle before.
+  assign load_on = (phase == PHASE_META) || (phase == PHASE_RUN);
+
   always_comb begin
-    if (load_landing) begin
-      settled_ok = 1'b1;
-      settled_k = landing_word;
-      settled_tail = win_word_ok && (landing_word == win_k + 2'd1);
-    end else begin
-      settled_ok = win_word_ok;
-      settled_k = win_k;
-      settled_tail = win_tail_ok;
+    load_next = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (wanted[k] && !(load_landing && landing_word == 2'(k)) && !(load_request && load_pick[k])) begin
+        load_next = 4'b0001 << k;
+      end
     end
-    if (settled_ok && (settled_k + 2'd1 == win_want)) begin
-      load_word = win_want;
-    end else begin
-      load_word = win_want - 2'd1;
+    load_word = {load_pick[3] || load_pick[2], load_pick[3] || load_pick[1]};
+    word_addr = '0;
+    for (int k = 0; k < 4; k++) begin
+      word_addr = word_addr | ((data_word + 6'(k)) & {6{load_pick[k]}});
     end
   end
 
-  assign load_on = (phase == PHASE_META) || (phase == PHASE_RUN);
-  assign load_request = load_on && !(settled_ok && settled_tail && (settled_k == win_want));
+  always_ff @(posedge clk) begin
+    if (rst || msg_start) begin
+      load_pick <= '0;
+    end else if (!load_request || read_grant) begin
+      load_pick <= load_next;
+    end
+  end
+
+  assign load_request = load_on && (load_pick != '0);
   assign read_request = meta_request || load_request;
-  assign read_addr = meta_request ? msg_base : data_word + {4'd0, load_word};
+  assign read_addr = meta_request ? msg_base : word_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_landing <= 1'b0;
       landing_word <= '0;
-      win_word_ok <= 1'b0;
-      win_tail_ok <= 1'b0;
-      win_k <= 2'd1;
-      win_want <= 2'd1;
+      win_ok <= 1'b0;
+      win_k <= '0;
     end else begin
       load_landing <= load_request && !meta_request && read_grant;
       landing_word <= load_word;
       if (msg_start) begin
-        win_word_ok <= 1'b0;
-        win_tail_ok <= 1'b0;
-        win_want <= 2'd1;
-      end else begin
-        if (load_landing) begin
-          win_word_ok <= 1'b1;
-          win_tail_ok <= settled_tail;
-          win_k <= landing_word;
-        end
-        if (s1_valid && is_desc && wait_window) begin
-          win_want <= want_k;
-        end
+        win_ok <= 1'b0;
+      end else if (load_landing) begin
+        win_ok <= 1'b1;
+        win_k <= landing_word;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_landing) begin
-      win_tail <= win_word[31:8];
       win_word <= ingress_rdata;
     end
   end
-
-  assign win_ok = win_word_ok && win_tail_ok;
-  assign win_low = {1'b0, win_k, 5'd0} - 8'd24;
-  assign win_high = {2'b0, win_k, 5'd0} + 9'd32;
 
   // descriptor port: a word that S1 cannot take is read again so the SRAM keeps it
   assign s1_free = !s1_valid || s1_done;
@@ -421,6 +420,7 @@ module otx_flatten
       s1_kind <= KIND_DIR;
       s1_addr <= '0;
       s1_half <= 1'b0;
+      group_gather <= 1'b0;
       dir_valid <= 1'b0;
       msg_type <= '0;
       loop_known <= 1'b0;
@@ -445,6 +445,11 @@ module otx_flatten
         s1_half <= 1'b0;
       end else if (s1_step) begin
         s1_half <= 1'b1;
+      end
+      if (!s1_valid || s1_done || end_now || redirect_now) begin
+        group_gather <= 1'b0;
+      end else if (s1_step) begin
+        group_gather <= is_desc && group_word && !s1_half;
       end
 
       // directory entry, taken straight from the SRAM
@@ -496,9 +501,6 @@ module otx_flatten
     end
   end
 
-  // frame index of a byte is its position less 32 times k-1, which only flips bit 5
-  assign frame_flip = {!win_k[0], 5'd0};
-
   // descriptor slots
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -513,14 +515,10 @@ module otx_flatten
       is_long[s] = (code[s] == TYPE_TEXT) && (size[s] > 5'd10);
       width[s] = field_width(code[s], size[s]);
       pos[s] = {1'b0, base} + {2'b0, offset[s]};
-      index[s] = (base[5:0] ^ frame_flip) + offset[s][5:0];
       end_pos[s] = pos[s] + {4'b0, width[s]};
-      fits[s] = win_ok && (pos[s] >= {1'b0, win_low}) && (end_pos[s] <= win_high);
       beyond[s] = end_pos[s] > {1'b0, length};
       end_slot[s] = in_group ? (group_end[s] || last[s]) : last[s];
     end
-    group_end_pos = {1'b0, group_pos} + 9'd3;
-    group_fit = win_ok && (group_pos >= win_low) && (group_end_pos <= win_high);
   end
 
   // one descriptor word
@@ -535,44 +533,33 @@ module otx_flatten
     forced_end = s1_addr == LAST_DESC_WORD;
     word_end = !group_word && (end_slot[0] || (!skip1 && end_slot[1]) || forced_end);
     bad = (take0 && beyond[0]) || (take1 && beyond[1]) || (group_word && !group_fits);
-    need0 = take0 && !fits[0];
-    need1 = !take0 && take1 && !fits[1];
-    need_group = group_word && !group_fit;
-    wait_window = !bad && (need0 || need1 || need_group);
-    if (need0) begin
-      want_k = window_for(end_pos[0][6:0]);
-    end else if (need1) begin
-      want_k = window_for(end_pos[1][6:0]);
-    end else begin
-      want_k = window_for(group_end_pos[6:0]);
-    end
-    split = take0 && take1 && (is_long[0] || is_long[1] || !fits[1]);
-    swap = !take0 && take1 && is_long[1];
-    en0 = take0 || swap;
-    en1 = take1 && !split && !swap;
+    // bytes 10 to 19 of a long text sit in the upper half of slot 0's
+    // register, so two long texts take a step each
+    split = take0 && take1 && is_long[0] && is_long[1];
+    en0 = take0;
+    en1 = take1 && !split;
     final_word = !split && word_end && (!in_group || (entries_left == 8'd1) || forced_end);
 
-    desc_emit = bad || (group_word && s1_half) || en0 || en1 || final_word;
+    // a group word takes three steps: a free one, the dimension header, then the count
+    group_emit = group_word && s1_half && !group_gather;
+    desc_emit = bad || group_emit || en0 || en1 || final_word;
     if (is_desc) begin
-      s1_step = s1_valid && !wait_window && (!desc_emit || out_ready);
+      s1_step = s1_valid && (bad || gathered) && (!desc_emit || out_ready);
     end else begin
       s1_step = s1_valid && out_ready;
     end
-    s1_done = s1_step && !(is_desc && (split || (group_word && !s1_half)));
-
-    // a group word takes two cycles: its dimension header is taken first and the count sent next
-    group_take = s1_step && is_desc && group_word && !s1_half && !bad;
-    group_start = s1_step && is_desc && group_word && s1_half && !bad;
+    s1_done = s1_step && !(is_desc && (split || (group_word && !group_emit)));
+    group_start = s1_step && is_desc && group_emit && !bad;
     entry_next = s1_done && is_desc && !bad && in_group && word_end && !final_word;
     redirect_now = entry_next && !loop_known;
   end
 
-  // group dimension header from the extractors
+  // group dimension header, gathered into the output registers
   always_comb begin
-    count = a_bytes[0];
-    count_length = {b_bytes[1], b_bytes[0]};
-    group_empty = entries_left == 8'd0;
-    group_bad = !group_empty && (entry_length == 16'd0);
+    count = data0[7:0];
+    count_length = data1[15:0];
+    group_empty = count == 8'd0;
+    group_bad = !group_empty && (count_length == 16'd0);
 
     desc_last = bad || (group_word ? (group_empty || group_bad) : final_word);
     desc_drop = bad || (group_word && group_bad);
@@ -619,52 +606,157 @@ module otx_flatten
   always_ff @(posedge clk) begin
     if (walk_start) begin
       base <= 8'd8;
-      base_ten <= 8'd18;
       in_group <= 1'b0;
       entries_left <= '0;
       entry_length <= '0;
       entry_first <= '0;
-    end else if (group_take) begin
-      entries_left <= count;
-      entry_length <= count_length;
     end else if (group_start) begin
+      entries_left <= count;
+      // an entry of 256 bytes or more takes base past any message
+      entry_length <= {count_length[15:8] != 8'd0, count_length[7:0]};
       in_group <= 1'b1;
       entry_first <= s1_addr + 8'd1;
       base <= (group_pos > 8'd252) ? 8'd255 : group_pos + 8'd3;
-      base_ten <= (group_pos > 8'd242) ? 8'd255 : group_pos + 8'd13;
     end else if (entry_next) begin
       entries_left <= entries_left - 8'd1;
-      base <= ({8'd0, base} + entry_length > 16'd255) ? 8'd255 : base + entry_length[7:0];
-      base_ten <= ({8'd0, base_ten} + entry_length > 16'd255) ? 8'd255 : base_ten + entry_length[7:0];
+      base <= (entry_length[8] || {1'b0, base} + {1'b0, entry_length[7:0]} > 9'd255) ? 8'd255 : base + entry_length[7:0];
     end
   end
 
-  // extractors
+  // field streams of this step
+  // Extractor a takes slot 0's first 10 bytes into the lower half of slot 0's
+  // register, then bytes 10 to 19 of a long text into the upper half, which
+  // slot 1 shows too. Extractor b takes slot 1's first 10 bytes. Each stream
+  // lies in one or two window words and is gathered word by word, which needs
+  // the output registers free.
   always_comb begin
-    // selects are kept shallow: extractor a takes slot 1 whenever slot 0 is done or empty,
-    // which is harmless when a is not used
-    slot_a = s1_half || !is_field[0];
-    index_ten = (base_ten[5:0] ^ frame_flip) + (slot_a ? offset[1][5:0] : offset[0][5:0]);
-    if (group_word) begin
-      a_index = (group_pos[5:0] ^ frame_flip) + 6'd2;
-      b_index = group_pos[5:0] ^ frame_flip;
+    long_here = (en0 && is_long[0]) || (en1 && is_long[1]);
+    stream_on = {en1, en0 || long_step};
+    stream_pos = {pos[1], long_step ? {2'b00, long_pos} : pos[0]};
+    stream_width[1] = (width[1] > 5'd10) ? 5'd10 : width[1];
+    if (long_step) begin
+      stream_width[0] = long_width;
     end else begin
-      a_index = slot_a ? index[1] : index[0];
-      b_index = is_long[slot_a] ? index_ten : index[1];
+      stream_width[0] = (width[0] > 5'd10) ? 5'd10 : width[0];
+    end
+    if (group_word) begin
+      stream_on = {2{group_gather}};
+      stream_pos = {{1'b0, group_pos}, {1'b0, group_pos} + 9'd2};
+      stream_width = {5'd2, 5'd1};
+    end
+    if (!s1_valid || !is_desc) begin
+      stream_on = 2'b00;
+    end
+    for (int x = 0; x < 2; x++) begin
+      stream_cross[x] = {1'b0, stream_pos[x][4:0]} + {1'b0, stream_width[x]} > 6'd32;
+      stream_first[x] = stream_pos[x][6:5];
+      stream_second[x] = stream_pos[x][6:5] + 2'd1;
+      need_first[x] = stream_on[x] && !got_first[x];
+      need_second[x] = stream_on[x] && stream_cross[x] && !got_second[x];
+    end
+  end
+
+  always_comb begin
+    gather = win_ok && out_ready;
+    for (int x = 0; x < 2; x++) begin
+      take_first[x] = gather && need_first[x] && win_k == stream_first[x];
+      take_second[x] = gather && need_second[x] && win_k == stream_second[x];
+      left_first[x] = need_first[x] && !take_first[x];
+      left_second[x] = need_second[x] && !take_second[x];
+    end
+    // the upper half of a long text follows once a is free
+    long_start = s1_valid && is_desc && long_here && !long_step && !bad && !left_first[0] && !left_second[0];
+    gathered = !(|left_first) && !(|left_second) && !(long_here && !long_step);
+
+    // words still needed that are not in the window, so that a load can go out
+    // while the output registers are held
+    // While a word in the window still waits on render, one load ahead is
+    // asked for per step, so the two words are not loaded in turn.
+    near = 1'b0;
+    for (int x = 0; x < 2; x++) begin
+      next_word[x] = need_first[x] ? stream_first[x] : stream_second[x];
+      far[x] = (need_first[x] || need_second[x]) && !(win_ok && win_k == next_word[x]);
+      near = near || ((need_first[x] || need_second[x]) && !far[x] && !gather);
+    end
+    // the lowest wanted word is loaded first, and word 0 while the window is empty
+    for (int k = 0; k < 4; k++) begin
+      wanted[k] = 1'b0;
+      for (int x = 0; x < 2; x++) begin
+        wanted[k] = wanted[k] || (far[x] && next_word[x] == 2'(k) && !(near && moved));
+      end
+    end
+    if (!win_ok && wanted == '0) begin
+      wanted[0] = 1'b1;
+    end
+    for (int i = 0; i < 10; i++) begin
+      a_write[i] = (stream_pos[0][4:0] + 5'(i) < stream_pos[0][4:0]) ? take_second[0] : take_first[0];
+      b_write[i] = (stream_pos[1][4:0] + 5'(i) < stream_pos[1][4:0]) ? take_second[1] : take_first[1];
+    end
+  end
+
+  // bytes already gathered for the step
+  always_ff @(posedge clk) begin
+    if (rst || s1_step || !s1_valid) begin
+      got_first <= 2'b00;
+      got_second <= 2'b00;
+      long_step <= 1'b0;
+      moved <= 1'b0;
+    end else begin
+      moved <= moved || (near && load_next != '0);
+      got_first <= got_first | take_first;
+      got_second <= got_second | take_second;
+      if (long_start) begin
+        got_first[0] <= 1'b0;
+        got_second[0] <= 1'b0;
+        long_step <= 1'b1;
+        // a's start for bytes 10 to 19 is kept in a register, off the adders
+        if (en0 && is_long[0]) begin
+          long_pos <= 7'(pos[0] + 9'd10);
+          long_width <= width[0] - 5'd10;
+        end else begin
+          long_pos <= 7'(pos[1] + 9'd10);
+          long_width <= width[1] - 5'd10;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (group_gather) begin
+      a_index = group_pos[4:0] + 5'd2;
+      b_index = group_pos[4:0];
+    end else begin
+      a_index = long_step ? long_pos[4:0] : pos[0][4:0];
+      b_index = pos[1][4:0];
+    end
+  end
+
+  // the header words go out through the last extractor stage, so the output
+  // registers take a single source
+  always_comb begin
+    a_other = s1_word[79:0];
+    if (header_a) begin
+      a_other[1:0] = msg_type;
+    end
+    b_other = s1_word[79:0];
+    if (header_b) begin
+      b_other[3:0] = seqnum;
     end
   end
 
   otx_front_extract u_extract_a (
-    .tail(win_tail),
     .word(win_word),
     .index(a_index),
+    .other(a_other),
+    .use_other(!is_desc),
     .bytes(a_bytes)
   );
 
   otx_front_extract u_extract_b (
-    .tail(win_tail),
     .word(win_word),
     .index(b_index),
+    .other(b_other),
+    .use_other(!is_desc),
     .bytes(b_bytes)
   );
 
@@ -714,43 +806,45 @@ module otx_flatten
         fld_size[1] <= size[1];
         fld_taglen[1] <= 2'd1;
       end else begin
-        fld_tag[0] <= swap ? tag[1] : tag[0];
-        fld_type[0] <= group_word ? TYPE_U16 : (swap ? code[1] : code[0]);
-        fld_size[0] <= swap ? size[1] : size[0];
-        fld_taglen[0] <= swap ? taglen[1] : taglen[0];
+        fld_tag[0] <= tag[0];
+        fld_type[0] <= group_word ? TYPE_U16 : code[0];
+        fld_size[0] <= size[0];
+        fld_taglen[0] <= taglen[0];
         fld_tag[1] <= tag[1];
         fld_type[1] <= code[1];
         fld_size[1] <= size[1];
         fld_taglen[1] <= taglen[1];
       end
 
-      // slot 0: extractor a, then b for a long text
-      if (header_a) begin
-        data0[15:0] <= msg_type;
-      end else if (header_b) begin
-        data0[15:0] <= s1_word[15:0];
-      end else begin
-        data0[15:0] <= {a_bytes[1] & {8{!group_word}}, a_bytes[0]};
-      end
-      data0[79:16] <= header_b ? s1_word[79:16] : a_bytes[9:2];
-      data0[127:80] <= header_b ? s1_word[127:80] : b_bytes[5:0];
-      data0[159:128] <= b_bytes[9:6];
+    end
+  end
 
-      // slot 1: extractor b
-      if (header_a) begin
-        data1[31:0] <= s1_word[31:0];
-      end else if (header_b) begin
-        data1[31:0] <= seqnum;
-      end else begin
-        data1[31:0] <= b_bytes[3:0];
+  // field data: gathered bytes, or the header words with their transfers
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      if ((a_write[i] && !long_step) || (emit && !is_desc)) begin
+        data0[8*i +: 8] <= a_bytes[i];
       end
-      data1[79:32] <= header_a ? s1_word[79:32] : b_bytes[9:4];
-      data1[127:80] <= s1_word[127:80];
+      if (a_write[i] && long_step) begin
+        data0[80 + 8*i +: 8] <= a_bytes[i];
+      end
+      if (b_write[i] || (emit && !is_desc)) begin
+        data1[8*i +: 8] <= b_bytes[i];
+      end
+    end
+    if (emit && !is_desc) begin
+      data0[127:80] <= s1_word[127:80];
+    end
+    // the group count goes out as a U16
+    if (group_gather && take_first[0]) begin
+      data0[15:8] <= 8'd0;
     end
   end
 
   assign fld_data[0] = data0;
-  assign fld_data[1] = {32'd0, data1};
+  // bytes 10 to 19 of slot 1, for a long text or tag 49, sit in the upper
+  // half of slot 0's register, which slot 0 does not use then
+  assign fld_data[1] = {data0[159:80], data1};
   assign busy = (phase != PHASE_IDLE) || fld_valid;
 
 endmodule

@@ -88,13 +88,7 @@ module otx_lane
   logic         render_idle;
 
   // assemble and egress
-  logic                       push_valid;
-  logic [BEAT_COUNT_BITS-1:0] push_beats;
-  logic [4:0]                 push_last_bytes;
-  logic [1:0]                 push_shift;
-  logic                       push_extra;
-  logic [4:0]                 push_session;
-  logic                       queue_full;
+  logic [6:0]                 ring_head;
   logic [6:0]                 ring_tail;
   logic                       read_valid;
   logic [5:0]                 read_addr;
@@ -185,13 +179,7 @@ module otx_lane
     .pair_session(pair_session),
     .pair_len(pair_len),
     .pair_data(pair_data),
-    .push_valid(push_valid),
-    .push_beats(push_beats),
-    .push_last_bytes(push_last_bytes),
-    .push_shift(push_shift),
-    .push_extra(push_extra),
-    .push_session(push_session),
-    .queue_full(queue_full),
+    .ring_head(ring_head),
     .ring_tail(ring_tail),
     .read_valid(read_valid),
     .read_addr(read_addr),
@@ -218,13 +206,7 @@ module otx_lane
     .beat_keep(beat_keep),
     .beat_last(beat_last),
     .beat_session(beat_session),
-    .push_valid(push_valid),
-    .push_beats(push_beats),
-    .push_last_bytes(push_last_bytes),
-    .push_shift(push_shift),
-    .push_extra(push_extra),
-    .push_session(push_session),
-    .queue_full(queue_full),
+    .ring_head(ring_head),
     .ring_tail(ring_tail),
     .read_valid(read_valid),
     .read_addr(read_addr),

@@ -20,14 +20,8 @@ module otx_lane_egress
   output logic                       beat_last,
   output logic [4:0]                 beat_session,
 
-  // completed messages from assemble
-  input  logic                       push_valid,
-  input  logic [BEAT_COUNT_BITS-1:0] push_beats,
-  input  logic [4:0]                 push_last_bytes,
-  input  logic [1:0]                 push_shift,
-  input  logic                       push_extra,
-  input  logic [4:0]                 push_session,
-  output logic                       queue_full,
+  // ring_head passes a message when assemble writes its header word
+  input  logic [6:0]                 ring_head,
   output logic [6:0]                 ring_tail,
 
   // ring reads
@@ -38,172 +32,125 @@ module otx_lane_egress
   output logic                       empty
 );
 
-  localparam int DEPTH = 4;
+  logic hit;
+  logic pop;
 
-  typedef struct packed {
-    logic [BEAT_COUNT_BITS-1:0] beats;
-    logic [4:0]                 last_bytes;
-    logic [1:0]                 shift;
-    logic                       extra;
-    logic [4:0]                 session;
-  } entry_t;
-
-  // message queue
-  entry_t     queue [DEPTH];
-  entry_t     head;
-  logic [1:0] write_index;
-  logic [1:0] read_index;
-  logic [2:0] count;
-  logic       head_valid;
-  logic       hit;
-  logic       pop;
-
-  assign head = queue[read_index];
-  assign head_valid = count != 3'd0;
   assign hit = req_valid && req_lane == LANE_BITS'(LANE_ID);
   assign pop = hit && req_last;
-  assign queue_full = count == 3'(DEPTH);
+
+  // head message
+  // The header word is read as soon as a message is at the head. Its bytes 0
+  // to 2 carry the status that assemble writes there: beats in bits 5:0,
+  // bytes of the last beat in 10:6, the shift to the first header byte in
+  // 12:11, one more ring word in 13 and the session in 18:14.
+  logic [4:0] last_bytes;
+  logic [1:0] shift;
+  logic       extra;
+  logic [4:0] session;
+  logic       primed;
+  logic       header_landing;
+  logic       prefetch;
+  logic       stage1_read;
+
+  assign prefetch = !primed && ring_tail != ring_head && !stage1_read;
+  assign read_valid = prefetch || stage1_read;
+  assign read_addr = ring_tail[5:0];
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      queue[write_index] <= '{beats: push_beats,
-                              last_bytes: push_last_bytes,
-                              shift: push_shift,
-                              extra: push_extra,
-                              session: push_session};
+    if (rst) begin
+      primed <= 1'b0;
+      header_landing <= 1'b0;
+      msg_ready <= 1'b0;
+      msg_beats <= '0;
+      ring_tail <= '0;
+    end else begin
+      header_landing <= prefetch;
+      if (pop) begin
+        primed <= 1'b0;
+      end else if (prefetch) begin
+        primed <= 1'b1;
+      end
+      if (pop) begin
+        msg_ready <= 1'b0;
+      end else if (header_landing) begin
+        msg_ready <= 1'b1;
+      end
+      if (header_landing) begin
+        msg_beats <= ram_rdata[5:0];
+      end
+      if (read_valid) begin
+        ring_tail <= ring_tail + 7'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_index <= '0;
-      read_index <= '0;
-      count <= '0;
-    end else begin
-      if (push_valid) begin
-        write_index <= write_index + 2'd1;
-      end
-      if (pop) begin
-        read_index <= read_index + 2'd1;
-      end
-      count <= count + {2'd0, push_valid} - {2'd0, pop};
+    if (header_landing) begin
+      last_bytes <= ram_rdata[10:6];
+      shift <= ram_rdata[12:11];
+      extra <= ram_rdata[13];
+      session <= ram_rdata[18:14];
     end
   end
 
   // request pipeline
-  logic                 stage1_valid;
-  logic                 stage1_read;
-  logic                 stage1_last;
-  logic [4:0]           stage1_last_bytes;
-  logic [1:0]           stage1_shift;
-  logic [4:0]           stage1_session;
-  logic                 stage2_valid;
-  logic                 stage2_last;
-  logic [4:0]           stage2_last_bytes;
-  logic [1:0]           stage2_shift;
-  logic [4:0]           stage2_session;
-  logic                 read_done;
+  // The status registers are rewritten two cycles after req_last at the
+  // earliest, once the last beat has left stage 2.
+  logic stage1_valid;
+  logic stage1_last;
+  logic stage2_valid;
+  logic stage2_read;
+  logic stage2_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
       stage1_read <= 1'b0;
       stage2_valid <= 1'b0;
-      read_done <= 1'b0;
+      stage2_read <= 1'b0;
     end else begin
-      stage1_valid <= hit && head.beats != '0;
-      stage1_read <= hit && head.beats != '0 && (!req_last || head.extra);
+      stage1_valid <= hit && msg_beats != '0;
+      stage1_read <= hit && msg_beats != '0 && (!req_last || extra);
       stage2_valid <= stage1_valid;
-      read_done <= read_valid;
+      stage2_read <= stage1_read;
     end
   end
 
   always_ff @(posedge clk) begin
     stage1_last <= req_last;
-    stage1_last_bytes <= head.last_bytes;
-    stage1_shift <= head.shift;
-    stage1_session <= head.session;
     stage2_last <= stage1_last;
-    stage2_last_bytes <= stage1_last_bytes;
-    stage2_shift <= stage1_shift;
-    stage2_session <= stage1_session;
   end
 
-  // header word prefetch and ring reads
-  // The header word is read as soon as a message reaches the head, so the
-  // first request finds it waiting. Request k then reads ring word k + 1 of
-  // the message, and the last request reads only when an extra word is left.
-  logic       primed;
-  logic       prefetch;
-  logic [5:0] read_pointer;
-
-  assign prefetch = head_valid && head.beats != '0 && !primed && !stage1_read;
-  assign read_valid = prefetch || stage1_read;
-  assign read_addr = prefetch ? ring_tail[5:0] : read_pointer;
+  // bytes 15 to 31 of the word read last
+  logic [16:0][7:0] word_tail;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      primed <= 1'b0;
-      ring_tail <= '0;
-    end else if (pop) begin
-      primed <= 1'b0;
-      ring_tail <= ring_tail + {1'b0, head.beats} + {6'd0, head.extra};
-    end else if (prefetch) begin
-      primed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (prefetch) begin
-      read_pointer <= ring_tail[5:0] + 6'd1;
-    end else if (stage1_read) begin
-      read_pointer <= read_pointer + 6'd1;
-    end
-  end
-
-  // head status
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      msg_ready <= 1'b0;
-    end else begin
-      msg_ready <= head_valid && !pop && (head.beats == '0 || primed || prefetch);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      msg_beats <= '0;
-    end else begin
-      msg_beats <= head_valid ? head.beats : '0;
-    end
-  end
-
-  // word tail from bytes 15 to 31 of the previous ring word
-  logic [135:0] word_tail;
-
-  always_ff @(posedge clk) begin
-    if (read_done) begin
+    if (header_landing || stage2_read) begin
       word_tail <= ram_rdata[255:120];
     end
   end
 
   // alignment to the first header byte
-  // The SRAM word passes only this one-hot four-way select on its way to the
-  // beat register, which keeps the answer within three cycles.
-  logic [391:0] window;
-  logic [31:0]  keep;
-  logic [255:0] aligned;
+  // Bytes past the end of a message are zero in its last ring word, so only
+  // a word that was not read is masked here, and beat_keep marks the rest.
+  logic [48:0][7:0] window;
+  logic [48:0]      present;
+  logic [3:0]       pick;
+  logic [31:0]      keep;
+  logic [31:0][7:0] aligned;
 
   assign window = {ram_rdata, word_tail};
+  assign pick = 4'b0001 << shift;
 
   always_comb begin
+    for (int i = 0; i < 49; i++) begin
+      present[i] = (i < 17) ? stage2_valid : stage2_read;
+    end
     for (int j = 0; j < 32; j++) begin
-      keep[j] = stage2_valid && (!stage2_last || stage2_last_bytes == 5'd0 || 5'(j) < stage2_last_bytes);
-      aligned[8*j +: 8] = 8'd0;
-      for (int i = 0; i < 4; i++) begin
-        if (keep[j] && stage2_shift == 2'(i)) begin
-          aligned[8*j +: 8] = window[8*(j+i) +: 8];
-        end
+      keep[j] = stage2_valid && (!stage2_last || last_bytes == 5'd0 || 5'(j) < last_bytes);
+      aligned[j] = '0;
+      for (int s = 0; s < 4; s++) begin
+        aligned[j] = aligned[j] | (window[j + s] & {8{pick[s] && present[j + s]}});
       end
     end
   end
@@ -219,7 +166,7 @@ module otx_lane_egress
       beat_valid <= stage2_valid;
       beat_last <= stage2_valid && stage2_last;
       beat_keep <= keep;
-      beat_session <= stage2_valid ? stage2_session : 5'd0;
+      beat_session <= stage2_valid ? session : 5'd0;
     end
   end
 
@@ -227,6 +174,6 @@ module otx_lane_egress
     beat_data <= aligned;
   end
 
-  assign empty = !head_valid && !stage1_valid && !stage2_valid && !beat_valid;
+  assign empty = !primed && ring_tail == ring_head && !stage1_valid && !stage2_valid && !beat_valid;
 
 endmodule

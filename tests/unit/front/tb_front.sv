@@ -420,7 +420,7 @@ module tb_front;
   int cover_back_loads;
   int cover_conflicts;
   int cover_splits;
-  int cover_swaps;
+  int cover_long_slot1;
   int cover_long;
   int cover_redirects;
   int cover_groups;
@@ -436,7 +436,7 @@ module tb_front;
     cover_back_loads = 0;
     cover_conflicts = 0;
     cover_splits = 0;
-    cover_swaps = 0;
+    cover_long_slot1 = 0;
     cover_long = 0;
     cover_redirects = 0;
     cover_groups = 0;
@@ -452,7 +452,7 @@ module tb_front;
     if (!rst) begin
       if (dut.u_flatten.load_landing) begin
         cover_loads++;
-        if (dut.u_flatten.win_word_ok && dut.u_flatten.landing_word <= dut.u_flatten.win_k) begin
+        if (dut.u_flatten.win_ok && dut.u_flatten.landing_word <= dut.u_flatten.win_k) begin
           cover_back_loads++;
         end
       end
@@ -462,13 +462,13 @@ module tb_front;
       if (dut.u_flatten.emit) begin
         if (dut.u_flatten.is_desc && dut.u_flatten.s1_valid && !dut.u_flatten.meta_bad) begin
           cover_splits += int'(dut.u_flatten.split);
-          cover_swaps += int'(dut.u_flatten.swap);
+          cover_long_slot1 += int'(dut.u_flatten.en1 && dut.u_flatten.is_long[1]);
           cover_long += int'(dut.u_flatten.take0 && dut.u_flatten.is_long[0]);
           cover_bound_drops += int'(dut.u_flatten.bad);
           if (dut.u_flatten.group_word) begin
             cover_groups++;
-            cover_length_drops += int'(dut.u_flatten.group_bad);
-            cover_empty_groups += int'(dut.u_flatten.group_empty);
+            cover_length_drops += int'(dut.u_flatten.group_bad && !dut.u_flatten.bad);
+            cover_empty_groups += int'(dut.u_flatten.group_empty && !dut.u_flatten.bad);
           end
         end
         cover_meta_drops += int'(dut.u_flatten.meta_bad);
@@ -513,8 +513,8 @@ module tb_front;
       span_sum += last_cycle[m] - first_cycle[m];
       span_count++;
     end
-    $display("window loads %0d (backwards %0d), port conflicts %0d, split words %0d, swapped %0d, long text %0d",
-             cover_loads, cover_back_loads, cover_conflicts, cover_splits, cover_swaps, cover_long);
+    $display("window loads %0d (backwards %0d), port conflicts %0d, split words %0d, long in slot 1 %0d, long text %0d",
+             cover_loads, cover_back_loads, cover_conflicts, cover_splits, cover_long_slot1, cover_long);
     $display("groups %0d (empty %0d), loop redirects %0d, drops: meta %0d, directory %0d, bounds %0d, entry length %0d",
              cover_groups, cover_empty_groups, cover_redirects, cover_meta_drops, cover_dir_drops, cover_bound_drops,
              cover_length_drops);

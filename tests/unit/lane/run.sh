@@ -34,7 +34,7 @@ check() {
 
 # committed vectors match their generator
 python3 tests/unit/lane/gen_lane_vectors.py --out "$out/cases" > /dev/null
-if diff -r -q "$out/cases" tests/cases/lane > /dev/null; then
+if diff -r -q -x README.rst "$out/cases" tests/cases/lane > /dev/null; then
   passed=$((passed + 1))
   echo "vectors: PASS"
 else

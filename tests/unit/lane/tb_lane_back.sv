@@ -35,13 +35,7 @@ module tb_lane_back;
   logic [4:0]                 beat_session;
 
   // between the units
-  logic                       push_valid;
-  logic [BEAT_COUNT_BITS-1:0] push_beats;
-  logic [4:0]                 push_last_bytes;
-  logic [1:0]                 push_shift;
-  logic                       push_extra;
-  logic [4:0]                 push_session;
-  logic                       queue_full;
+  logic [6:0]                 ring_head;
   logic [6:0]                 ring_tail;
   logic                       read_valid;
   logic [5:0]                 read_addr;
@@ -65,13 +59,7 @@ module tb_lane_back;
     .pair_session(pair_session),
     .pair_len(pair_len),
     .pair_data(pair_data),
-    .push_valid(push_valid),
-    .push_beats(push_beats),
-    .push_last_bytes(push_last_bytes),
-    .push_shift(push_shift),
-    .push_extra(push_extra),
-    .push_session(push_session),
-    .queue_full(queue_full),
+    .ring_head(ring_head),
     .ring_tail(ring_tail),
     .read_valid(read_valid),
     .read_addr(read_addr),
@@ -98,13 +86,7 @@ module tb_lane_back;
     .beat_keep(beat_keep),
     .beat_last(beat_last),
     .beat_session(beat_session),
-    .push_valid(push_valid),
-    .push_beats(push_beats),
-    .push_last_bytes(push_last_bytes),
-    .push_shift(push_shift),
-    .push_extra(push_extra),
-    .push_session(push_session),
-    .queue_full(queue_full),
+    .ring_head(ring_head),
     .ring_tail(ring_tail),
     .read_valid(read_valid),
     .read_addr(read_addr),
@@ -362,20 +344,18 @@ module tb_lane_back;
   end
 
   // events the cases must reach
-  int queue_full_cycles = 0;
   int ring_full_cycles = 0;
   int port_taken_cycles = 0;
-  int push_waits = 0;
+  int ring_waits = 0;
   int flushes = 0;
   int ring_wraps = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
-      queue_full_cycles += int'(queue_full);
       ring_full_cycles += int'(pair_valid && !u_assemble.fill_room && !u_assemble.over
                                && u_assemble.state == u_assemble.BODY);
       port_taken_cycles += int'(pair_valid && read_valid && u_assemble.state == u_assemble.BODY);
-      push_waits += int'(u_assemble.state == u_assemble.PUSH);
+      ring_waits += int'(u_assemble.state == u_assemble.CLOSE && !u_assemble.head_room);
       flushes += int'(u_assemble.flush_write);
       ring_wraps += int'(u_assemble.body_write && u_assemble.fill_word[5:0] == 6'd63);
     end
@@ -405,8 +385,8 @@ module tb_lane_back;
     if (drops_seen != dropped_expected) begin
       fail($sformatf("%0d drop pulses, expected %0d", drops_seen, dropped_expected));
     end
-    $display("queue full %0d, ring full %0d, port taken %0d, push waits %0d, flushes %0d, wraps %0d",
-             queue_full_cycles, ring_full_cycles, port_taken_cycles, push_waits, flushes, ring_wraps);
+    $display("ring full %0d, port taken %0d, header waits %0d, flushes %0d, wraps %0d",
+             ring_full_cycles, port_taken_cycles, ring_waits, flushes, ring_wraps);
     if (serial) begin
       $display("last pair to msg_ready: %0d to %0d cycles", latency_min, latency_max);
     end
