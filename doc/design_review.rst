@@ -7,7 +7,7 @@ change made to the plan or the reason for none, and the test or run that covers
 it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
 a second reading of the plan. A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
-given. The status column says what has been run.
+given. The status column says what has been run, at commit a419eef.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ given. The status column says what has been run.
        output FIFO is as deep as the measured loop.
      - ``workload`` (order interval), ``backpressure`` (``m_axis_tready`` low
        for 1,000 cycles in the largest message)
-     - open
+     - ``workload`` passes, 8.4 cycles an order with four lanes; ``backpressure`` passes
    * - R2
      - A select tree between the output FIFO and the pins leaves no room in the
        35% of the period that the east edge allows.
@@ -37,7 +37,7 @@ given. The status column says what has been run.
        ``m_axis_tready`` drives only that stage's load enable and the FIFO's
        read pointer.
      - sign-off slack and port budgets in ``func`` and ``upper_off``
-     - open
+     - open: setup at the pins not yet timed on a layout with a clock tree
    * - R3
      - The units as first described needed 10,000 to 18,000 cells a lane, past
        what one sign-off run can hold with eight lanes.
@@ -45,7 +45,7 @@ given. The status column says what has been run.
      - Lean choices were written into the plan, and ``LANES`` is set from the
        first synthesis count.
      - first synthesis count in ``runs/``
-     - open
+     - done: ``runs/001-first-synthesis.rst``; the block is still above its planned size
    * - R4
      - Two long fields can complete two assembly words in one cycle, and the
        single-port SRAM can write only one.
@@ -53,7 +53,7 @@ given. The status column says what has been run.
      - A 96-byte staging window writes one word a cycle, and the offset loop
        holds render and flatten while a second full word waits.
      - ``offsets``
-     - open
+     - ``offsets`` passes
    * - R5
      - Egress reads of one message and assembly writes of the next meet on the
        assembly SRAM port under sustained load.
@@ -61,7 +61,7 @@ given. The status column says what has been run.
      - A granted message's reads own the port and assembly holds. At the
        ingress SRAM the dispatch write wins.
      - ``workload``, ``mixed``
-     - open
+     - ``workload`` and ``mixed`` pass
    * - R6
      - A fabric reset alone dropped ``pwr_sw_req`` while the clamps stayed
        open, so ``VDD_SW`` fell under live logic.
@@ -70,7 +70,7 @@ given. The status column says what has been run.
        ``rst_n`` only. ``pwr_sw_req`` leaves through an ``hclk`` synchronizer
        that ``hresetn`` does not clear.
      - ``resets``, ``power``, power-off simulation
-     - open
+     - ``resets`` and ``power`` pass; power-off simulation not yet run
    * - R7
      - Power-down clamped a lane whose last message was still leaving under
        back-pressure, and the merge waited for a ``tlast`` that never came.
@@ -78,7 +78,7 @@ given. The status column says what has been run.
      - Power-down waits until the last upper message's ``tlast`` has left the
        merge and the upper lanes and chain are idle.
      - ``power`` (``m_axis_tready`` held low in the last upper message)
-     - open
+     - ``power`` passes
    * - R8
      - Slot-free flags, status and the switched scan outputs left the region
        without a clamp.
@@ -87,7 +87,7 @@ given. The status column says what has been run.
        edges, and every signal leaving the region passes one.
      - clamp structure check (``scripts/check_clamps.py``), power-off
        simulation
-     - open
+     - clamp check passes on the synthesized and placed netlists and fails with one clamp removed; power-off simulation not yet run
    * - R9
      - A write right after ``hresetn`` rose, a fabric reset in mid-handshake,
        a wait during core reset and broadcasts to powered-off lanes each
@@ -97,7 +97,7 @@ given. The status column says what has been run.
        survives a reset of either side, ``clk``-domain accesses answer ERROR in
        core reset, and lane accesses reach only writable lanes.
      - ``resets``, ``registers``, ``bist``
-     - open
+     - ``resets``, ``registers`` and ``bist`` pass
    * - R10
      - The technology LEF gives M8 and M9 no resistance, and a narrow strip
        takes no 16 um bump.
@@ -105,7 +105,7 @@ given. The status column says what has been run.
      - The flow sets M8, M9 and V8 resistance from the kit's extraction
        figures, and the east strip is 30 um wide with a bump column.
      - sign-off ``ir`` on ``VDD`` and ``VDD_SW``, the flow's own drop report
-     - open
+     - open: the flow sets the resistances, but its own drop reads 39% on ``VDD``
    * - R11
      - An order written into an upper lane in the cycle before a power-down
        request was still in the ingress store when the drain condition held,
@@ -114,7 +114,7 @@ given. The status column says what has been run.
      - Drain also waits until dispatch has no upper transfer in flight, no
        upper ticket is queued or served, and every upper lane is idle.
      - ``power``, protocol model
-     - open
+     - ``power`` and the protocol model pass; the model fails with the weaker drain condition
    * - R12
      - Converters sized for the 48-cycle interval gave about 71 cycles of
        latency for an order of seven 64-bit fields.
@@ -122,7 +122,7 @@ given. The status column says what has been run.
      - One pipelined converter per lane takes a value a cycle, so a pair of
        numbers takes two cycles, with at most 12 cycles of latency.
      - ``latency``
-     - open
+     - ``latency`` passes, 41 cycles at most
    * - R13
      - A group count larger than the message walked past its end into other
        slots and overflowed the assembly ring, which stopped every lane.
@@ -131,7 +131,7 @@ given. The status column says what has been run.
        a body over 1,900 bytes is discarded. A discarded message keeps its
        place and is counted.
      - ``malformed``
-     - open
+     - ``malformed`` passes
    * - R14
      - Power-up took an old ``pwr_sw_good`` and opened the clamps onto a rail
        that was falling.
@@ -139,7 +139,7 @@ given. The status column says what has been run.
      - ``pwr_sw_req`` stays low until the synchronized good has fallen, and a
        low good returns every state to OFF.
      - ``power``, protocol model
-     - open
+     - ``power`` and the protocol model pass
    * - R15
      - Descriptor writes reached running lanes in mid-template, and a lane
        disabled for BIST missed a broadcast.
@@ -148,7 +148,7 @@ given. The status column says what has been run.
        disabled and drained lanes, a broadcast reaches all such lanes, and
        descriptors are written again after BIST.
      - ``registers``, ``bist``
-     - open
+     - ``registers`` and ``bist`` pass
    * - R16
      - After a core reset in mid-message the rest of an order was taken as a
        new order.
@@ -156,4 +156,4 @@ given. The status column says what has been run.
      - The integration notes require ``rst_n`` to be asserted together with a
        reset of both stream neighbours, which restart at a message boundary.
      - ``resets``, integration notes
-     - open
+     - specification and integration notes changed; ``resets`` passes

@@ -61,11 +61,14 @@ while {$changed} {
 # every member of the region on VDD_SW
 set connected 0
 foreach inst [$switched_group getInsts] {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne $switched_net} {
       $iterm connect $switched_net
       incr connected
     }
   }
+  $inst setDoNotTouch $kept
 }
 puts "domains: [llength $added] added cells stay always-on, $joined joined VDD_SW, $connected supply pins moved to VDD_SW"

@@ -17,6 +17,15 @@ foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
   $net setSigType $type
 }
 
+# kept cells (clock gates, clamps) refuse new connections until their flag is lifted
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -39,6 +48,9 @@ foreach inst [$block getInsts] {
   incr switched
 }
 puts "pdn: $switched instances on VDD_SW"
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SWITCHED -region VDD_SW -power VDD_SW -ground VSS
