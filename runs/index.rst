@@ -48,3 +48,13 @@ fast corner. Records of the runs are in this folder.
      - not routed
      -
      -
+   * - 004 placement with clock gates
+     - 20c2024
+     - detailed placement
+     - -283.2
+     - -38.43
+     - -7.2
+     - not routed
+     - not routed
+     -
+     - 114,357
