@@ -33,3 +33,8 @@ lane pair and the top inserts no bus register. The new render's output
 register path and the CheckSum digits follow. The next RTL changes are a bus
 register for each half at four lanes and a pipeline stage in render's pair
 placement. No timing repair was run at this stage.
+
+The CI run of commit e0f590d, from a fresh clone with four threads, reached the
+same figures to the last digit (WNS -283.2 ps, TNS -38,433.9 ps, hold -7.2 ps,
+114,357 instances) and passed all 13 of its steps in 34 minutes, the sign-off
+bench and mutant checks taking 22 of them.
