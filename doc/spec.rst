@@ -250,8 +250,8 @@ Flatten
 ~~~~~~~
 
 Flatten reads the metadata word and the directory entry, then walks the
-template a descriptor word a cycle. It keeps 64 bytes of the message in a
-window of two words and loads the next word when a field needs it. It checks
+template a descriptor word a cycle. It keeps the current message word in
+a window register and loads the next word when a field needs it. It checks
 every field and dimension header against ``L``, and passes two field values a
 cycle to render: the raw bytes with their type, tag and size. It emits the
 header fields (35, 49, 56, 34) first. It frees the slot when the message has
@@ -416,8 +416,7 @@ region's synchronous reset, its clock enable and dispatch to the upper lanes.
      - the upper lanes are idle, no upper ticket is queued or served, no beat
        request to an upper lane is outstanding and no upper beat is in the
        chain, dispatch holds no message for an upper lane (from its first beat
-       to its metadata transfer), no bus register holds an upper transfer, and
-       dispatch's registered copy of the upper dispatch enable is low
+       to its metadata transfer) and no bus register holds an upper transfer
 
 DRAIN returns to OFF. A synchronized good of 0 returns the machine to OFF from
 HOLD, RELEASE, ON and DRAIN, ahead of every other exit. REQUEST waits for a

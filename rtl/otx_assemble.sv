@@ -56,22 +56,31 @@ module otx_assemble
   logic [6:0]  head;
   logic [6:0]  fill_word;
   logic [7:0]  body_sum;
+  logic [7:0]  check_sum;
   logic [9:0]  check_digits;
 
-  function automatic logic [15:0] add_decimal(input logic [15:0] digits, input logic [5:0] value);
-    logic [3:0] addend [4];
+  // a chunk length (0 to 32) as two decimal digits
+  function automatic logic [5:0] to_tens_ones(input logic [5:0] value);
+    return {2'(value / 6'd10), 4'(value % 6'd10)};
+  endfunction
+
+  // digits plus a length of up to 32 given as tens and ones; the two upper
+  // digits only take the carry, so their increment is formed beside the add
+  function automatic logic [15:0] add_decimal(input logic [15:0] digits, input logic [5:0] addend);
     logic [4:0] column;
     logic       carry;
-    addend[0] = 4'(value % 6'd10);
-    addend[1] = 4'(value / 6'd10);
-    addend[2] = 4'd0;
-    addend[3] = 4'd0;
-    carry = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      column = {1'b0, digits[4*i +: 4]} + {1'b0, addend[i]} + {4'd0, carry};
-      carry = column > 5'd9;
-      add_decimal[4*i +: 4] = carry ? 4'(column - 5'd10) : column[3:0];
-    end
+    logic [7:0] upper;
+    logic [7:0] upper_next;
+    column = {1'b0, digits[3:0]} + {1'b0, addend[3:0]};
+    carry = column > 5'd9;
+    add_decimal[3:0] = carry ? 4'(column - 5'd10) : column[3:0];
+    column = {1'b0, digits[7:4]} + {3'd0, addend[5:4]} + {4'd0, carry};
+    carry = column > 5'd9;
+    add_decimal[7:4] = carry ? 4'(column - 5'd10) : column[3:0];
+    upper = digits[15:8];
+    upper_next[3:0] = (upper[3:0] == 4'd9) ? 4'd0 : upper[3:0] + 4'd1;
+    upper_next[7:4] = (upper[3:0] != 4'd9) ? upper[7:4] : (upper[7:4] == 4'd9) ? 4'd0 : upper[7:4] + 4'd1;
+    add_decimal[15:8] = carry ? upper_next : upper;
   endfunction
 
   function automatic logic [9:0] to_decimal(input logic [7:0] value);
@@ -89,25 +98,30 @@ module otx_assemble
   // closes the word.
   logic             long_pair;
   logic             trailer_mode;
+  logic [5:0]       body_len;
+  logic [5:0]       body_decimal;
   logic [5:0]       chunk_len;
   logic [31:0][7:0] chunk;
   logic [6:0][7:0]  trailer;
   logic [1:0][31:0][7:0] halves;
 
   assign long_pair = pair_len > 7'd32;
-  assign trailer_mode = state == TRAILER;
   assign halves = pair_data;
 
+  // the offset and BodyLength take only body chunks; their decimal form is
+  // made from pair_len ahead of the phase select
   always_comb begin
-    if (trailer_mode) begin
-      chunk_len = 6'd7;
-    end else if (phase) begin
-      chunk_len = pair_len[6] ? 6'd32 : {1'b0, pair_len[4:0]};
+    if (phase) begin
+      body_len = pair_len[6] ? 6'd32 : {1'b0, pair_len[4:0]};
+      body_decimal = pair_len[6] ? 6'h32 : to_tens_ones({1'b0, pair_len[4:0]});
     end else if (long_pair) begin
-      chunk_len = 6'd32;
+      body_len = 6'd32;
+      body_decimal = 6'h32;
     end else begin
-      chunk_len = pair_len[5:0];
+      body_len = pair_len[5:0];
+      body_decimal = to_tens_ones(pair_len[5:0]);
     end
+    chunk_len = trailer_mode ? 6'd7 : body_len;
   end
 
   assign trailer = {8'h01,
@@ -120,22 +134,18 @@ module otx_assemble
   // ring holds zeros after the trailer
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      chunk[j] = '0;
-      if (6'(j) < chunk_len) begin
-        if (trailer_mode) begin
-          if (j < 7) begin
-            chunk[j] = trailer[j];
-          end
-        end else begin
-          chunk[j] = phase ? halves[1][j] : halves[0][j];
-        end
+      chunk[j] = (halves[0][j] & {8{!trailer_mode && !phase && 6'(j) < body_len}})
+                 | (halves[1][j] & {8{!trailer_mode && phase && 6'(j) < body_len}});
+      if (j < 7) begin
+        chunk[j] = chunk[j] | (trailer[j] & {8{trailer_mode}});
       end
     end
   end
 
   // placement rotator
   // The position is split into steps of 1, 3 and 9 bytes (0-2, 0-2, 0-3),
-  // which maps onto three- and four-input and-or cells.
+  // which maps onto three- and four-input and-or cells. The steps are
+  // registered with the offset, since each drives a quarter of the rotator.
   logic [4:0]       position;
   logic [2:0]       step_one;
   logic [2:0]       step_three;
@@ -154,19 +164,16 @@ module otx_assemble
   assign spill = chunk_end > 7'd32;
 
   always_comb begin
-    step_one = 3'b001 << (position % 5'd3);
-    step_three = 3'b001 << (position / 5'd3 % 5'd3);
-    step_nine = 4'b0001 << (position / 5'd9);
     for (int j = 0; j < 32; j++) begin
       rotate_one[j] = '0;
       for (int k = 0; k < 3; k++) begin
-        rotate_one[j] = rotate_one[j] | (chunk[(j - k) & 31] & {8{step_one[k]}});
+        rotate_one[j] = rotate_one[j] | (chunk[(j - 3 * k) & 31] & {8{step_three[k]}});
       end
     end
     for (int j = 0; j < 32; j++) begin
       rotate_three[j] = '0;
       for (int k = 0; k < 3; k++) begin
-        rotate_three[j] = rotate_three[j] | (rotate_one[(j - 3 * k) & 31] & {8{step_three[k]}});
+        rotate_three[j] = rotate_three[j] | (rotate_one[(j - k) & 31] & {8{step_one[k]}});
       end
     end
     for (int j = 0; j < 32; j++) begin
@@ -191,7 +198,7 @@ module otx_assemble
 
   assign fill_room = 7'(fill_word - ring_tail) < 7'd64;
   assign head_room = 7'(head - ring_tail) < 7'd64;
-  assign port_free = !read_valid;
+  assign port_free = !pending_valid || !read_valid;
   assign over = offset > 12'(BODY_MAX);
 
   // body chunks
@@ -280,71 +287,119 @@ module otx_assemble
     end
   end
 
-  // checksum, a partial sum for each quarter of the chunk, added a cycle later
-  logic [7:0] quarter_total [4];
-  logic [7:0] quarter_sum [4];
-  logic [7:0] body_total;
-  logic [7:0] header_sum;
-  logic [7:0] check_sum;
+  // checksum
+  // In the chunk's cycle, carry-save adders take the 32 bytes down to ten
+  // words, which are registered. The ten words are added into body_sum in the
+  // next cycle, and in CLOSE into the checksum with the header's bytes. Each
+  // adder takes the three oldest words of the list and appends two.
+  logic [7:0]      tree [76];
+  logic [9:0][7:0] parts;
+  logic [7:0]      header_fixed;
+  logic [7:0]      check_list [44];
+  logic [7:0]      body_total;
+  logic [7:0]      check_total;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      quarter_total[q] = '0;
-      for (int j = 8 * q; j < 8 * q + 8; j++) begin
-        quarter_total[q] = quarter_total[q] + chunk[j];
-      end
+    for (int j = 0; j < 32; j++) begin
+      tree[j] = chunk[j];
     end
-    body_total = body_sum;
-    for (int q = 0; q < 4; q++) begin
-      body_total = body_total + quarter_sum[q];
+    for (int k = 0; k < 22; k++) begin
+      tree[32 + 2 * k] = tree[3 * k] ^ tree[3 * k + 1] ^ tree[3 * k + 2];
+      tree[33 + 2 * k] = ((tree[3 * k] & tree[3 * k + 1]) | (tree[3 * k] & tree[3 * k + 2])
+                          | (tree[3 * k + 1] & tree[3 * k + 2])) << 1;
     end
   end
 
+  always_comb begin
+    body_total = body_sum;
+    for (int j = 0; j < 10; j++) begin
+      body_total = body_total + parts[j];
+    end
+  end
+
+  // the same words with the header's fixed bytes and its digits
   always_comb begin
     case (digit_count)
-      3'd4: header_sum = HEADER_FIXED_SUM + 8'hC0;
-      3'd3: header_sum = HEADER_FIXED_SUM + 8'h90;
-      3'd2: header_sum = HEADER_FIXED_SUM + 8'h60;
-      default: header_sum = HEADER_FIXED_SUM + 8'h30;
+      3'd4: header_fixed = HEADER_FIXED_SUM + 8'hC0;
+      3'd3: header_fixed = HEADER_FIXED_SUM + 8'h90;
+      3'd2: header_fixed = HEADER_FIXED_SUM + 8'h60;
+      default: header_fixed = HEADER_FIXED_SUM + 8'h30;
     endcase
-    for (int i = 0; i < 4; i++) begin
-      header_sum = header_sum + {4'd0, digit[i]};
+    check_list[0] = body_sum;
+    for (int j = 0; j < 10; j++) begin
+      check_list[j + 1] = parts[j];
     end
+    check_list[11] = header_fixed;
+    for (int i = 0; i < 4; i++) begin
+      check_list[12 + i] = {4'd0, digit[i]};
+    end
+    for (int k = 0; k < 14; k++) begin
+      check_list[16 + 2 * k] = check_list[3 * k] ^ check_list[3 * k + 1] ^ check_list[3 * k + 2];
+      check_list[17 + 2 * k] = ((check_list[3 * k] & check_list[3 * k + 1]) | (check_list[3 * k] & check_list[3 * k + 2])
+                                | (check_list[3 * k + 1] & check_list[3 * k + 2])) << 1;
+    end
+    check_total = check_list[42] + check_list[43];
   end
 
-  assign check_sum = body_total + header_sum;
+  assign check_digits = to_decimal(check_sum);
 
   // ram port
-  logic write;
+  // Every write goes through a register in front of the SRAM. A read of
+  // lane egress takes the port ahead of it, and a new write is taken only
+  // when the register is empty or is written to the SRAM in that cycle.
+  logic             write;
+  logic [5:0]       write_addr;
+  logic [31:0][7:0] write_data;
+  logic             pending_valid;
+  logic             pending_header;
+  logic [5:0]       pending_addr;
+  logic [255:0]     pending_data;
 
   assign write = body_write || header_write || trailer_write || flush_write;
-  assign ram_ce = read_valid || write;
-  assign ram_we = write;
 
   always_comb begin
-    if (read_valid) begin
-      ram_addr = read_addr;
-    end else if (state == CLOSE) begin
-      ram_addr = head[5:0];
+    if (state == CLOSE) begin
+      write_addr = head[5:0];
     end else begin
-      ram_addr = fill_word[5:0];
+      write_addr = fill_word[5:0];
+    end
+    for (int p = 0; p < 32; p++) begin
+      if (state == CLOSE) begin
+        write_data[p] = header_word[p];
+      end else if (state == FLUSH || below[p]) begin
+        write_data[p] = fill[p];
+      end else begin
+        write_data[p] = rotated[p];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+      pending_header <= 1'b0;
+    end else begin
+      pending_valid <= write || (pending_valid && read_valid);
+      if (write) begin
+        pending_header <= header_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      pending_addr <= write_addr;
+      pending_data <= write_data;
+    end
+  end
+
+  assign ram_ce = read_valid || pending_valid;
+  assign ram_we = pending_valid && !read_valid;
+  assign ram_addr = read_valid ? read_addr : pending_addr;
+  assign ram_wdata = pending_data;
 
   // staging word
   logic [31:0][7:0] fill;
-
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      if (state == CLOSE) begin
-        ram_wdata[8*p +: 8] = header_word[p];
-      end else if (state == FLUSH || below[p]) begin
-        ram_wdata[8*p +: 8] = fill[p];
-      end else begin
-        ram_wdata[8*p +: 8] = rotated[p];
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 32; p++) begin
@@ -355,10 +410,14 @@ module otx_assemble
   end
 
   // sequencer
+  // trailer_mode is state TRAILER in a register of its own, because it
+  // selects every chunk byte
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= BODY;
+      trailer_mode <= 1'b0;
     end else begin
+      trailer_mode <= (header_write && !discard) || (trailer_mode && !trailer_write);
       case (state)
         BODY: begin
           if (pair_done && pair_last) begin
@@ -389,11 +448,21 @@ module otx_assemble
 
   assign message_end = finish || (header_write && discard);
 
+  logic [11:0] offset_next;
+
+  assign offset_next = offset + {6'd0, body_len};
+
   always_ff @(posedge clk) begin
     if (rst || message_end) begin
       offset <= '0;
+      step_one <= 3'b001;
+      step_three <= 3'b001;
+      step_nine <= 4'b0001;
     end else if (body_go && !offset[11]) begin
-      offset <= offset + {6'd0, chunk_len};
+      offset <= offset_next;
+      step_one <= 3'b001 << (offset_next[4:0] % 5'd3);
+      step_three <= 3'b001 << (offset_next[4:0] / 5'd3 % 5'd3);
+      step_nine <= 4'b0001 << (offset_next[4:0] / 5'd9);
     end
   end
 
@@ -401,7 +470,7 @@ module otx_assemble
     if (rst || message_end) begin
       length_digits <= '0;
     end else if (body_go) begin
-      length_digits <= add_decimal(length_digits, chunk_len);
+      length_digits <= add_decimal(length_digits, body_decimal);
     end
   end
 
@@ -427,9 +496,10 @@ module otx_assemble
   end
 
   // ring pointers
-  // The head passes a message as soon as its header word is written. Egress
-  // then spends two cycles on the header word before its first request can
-  // read, and those free port cycles take the trailer and the flush.
+  // ring_head passes a message once its header word has left the write
+  // register. Egress then spends two cycles on the header word before its
+  // first request can read, and those free port cycles take the trailer and
+  // the flush.
   logic trailer_spill;
 
   assign trailer_spill = position > 5'd25;
@@ -452,18 +522,22 @@ module otx_assemble
     end
   end
 
-  assign ring_head = head;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_head <= '0;
+    end else if (!(pending_valid && pending_header && read_valid)) begin
+      ring_head <= head;
+    end
+  end
 
   // checksum accumulation
   always_ff @(posedge clk) begin
     if (rst || message_end) begin
-      for (int q = 0; q < 4; q++) begin
-        quarter_sum[q] <= '0;
-      end
+      parts <= '0;
       body_sum <= '0;
     end else begin
-      for (int q = 0; q < 4; q++) begin
-        quarter_sum[q] <= body_go ? quarter_total[q] : 8'd0;
+      for (int j = 0; j < 10; j++) begin
+        parts[j] <= body_go ? tree[66 + j] : 8'd0;
       end
       body_sum <= body_total;
     end
@@ -471,7 +545,7 @@ module otx_assemble
 
   always_ff @(posedge clk) begin
     if (state == CLOSE) begin
-      check_digits <= to_decimal(check_sum);
+      check_sum <= check_total;
     end
   end
 
@@ -484,6 +558,6 @@ module otx_assemble
     end
   end
 
-  assign empty = state == BODY && !in_message;
+  assign empty = state == BODY && !in_message && !pending_valid && ring_head == head;
 
 endmodule

@@ -15,18 +15,19 @@ module otx_decimal_convert #(
   output logic                  busy
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
 
   // input bits consumed by the end of each stage
   function automatic int boundary(input int stage);
     case (stage)
       0: return 0;
-      1: return 6;
-      2: return 16;
+      1: return 9;
+      2: return 17;
       3: return 25;
-      4: return 34;
-      5: return 44;
-      6: return 54;
+      4: return 33;
+      5: return 41;
+      6: return 49;
+      7: return 57;
       default: return 64;
     endcase
   endfunction

@@ -2,7 +2,8 @@ module otx_dispatch
   import otx_pkg::*;
 #(
   // cycles an upper transfer still counts as busy after the bus register:
-  // the bus stages, or the ticket's way into the merge's idle flag
+  // the bus stages and the lane's entry register, or the ticket's way into
+  // the merge's idle flag
   parameter int BUSY_STAGES = 2
 ) (
   input  logic                 clk,
@@ -61,7 +62,6 @@ module otx_dispatch
   logic                 input_beat;
   logic                 head_valid;
   logic [255:0]         head_data;
-  logic [5:0]           head_count;
   logic                 head_last;
 
   // message in progress
@@ -72,51 +72,89 @@ module otx_dispatch
   logic                 message_upper;
   logic                 message_cut;
   logic [36:0]          message_user;
-  logic [1:0]           message_beats;
-  logic [5:0]           last_count;
+  logic [2:0]           message_beats;
   logic [7:0]           message_length;
   logic [255:0]         meta_word;
 
   // lane choice
+  logic [LANES-1:0]     open_lanes;
   logic [LANES-1:0]     eligible;
   logic [LANES-1:0]     later;
+  logic [LANE_BITS-1:0] choice_next;
+  logic                 choice_valid_next;
   logic [LANE_BITS-1:0] choice;
   logic                 choice_valid;
+  logic                 choice_upper;
+  logic                 choice_open;
   logic [LANE_BITS-1:0] last_choice;
+  logic                 can_take;
   logic                 take;
   logic                 take_first;
   logic                 bus_valid_next;
   logic [LANE_BITS-1:0] bus_lane_next;
+  logic                 upper_next;
 
   // upper transfers in the bus register and the cycles after it
   logic [BUSY_STAGES:0] upper_in_flight;
 
   // round robin over eligible lanes
   always_comb begin
-    eligible = lane_enable & slot_free;
+    open_lanes = lane_enable;
     for (int lane = UPPER_FIRST; lane < LANES; lane++) begin
       if (!upper_dispatch_en) begin
-        eligible[lane] = 1'b0;
+        open_lanes[lane] = 1'b0;
       end
     end
+    eligible = open_lanes & slot_free;
 
     for (int lane = 0; lane < LANES; lane++) begin
       later[lane] = eligible[lane] && (LANE_BITS'(lane) > last_choice);
     end
 
-    choice = '0;
+    choice_next = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (eligible[lane]) begin
-        choice = LANE_BITS'(lane);
+        choice_next = LANE_BITS'(lane);
       end
     end
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (later[lane]) begin
-        choice = LANE_BITS'(lane);
+        choice_next = LANE_BITS'(lane);
       end
     end
 
-    choice_valid = |eligible;
+    choice_valid_next = |eligible;
+  end
+
+  // The choice is registered, so the far slot flags and the round robin stay
+  // off the input beat's path. last_choice can be a cycle old in that
+  // register only in the cycle after a first beat, when no first beat is
+  // taken. The open lanes are applied again to the registered choice, so a
+  // lane is never chosen in the cycle after its enable falls. A first beat
+  // reaches this register as a lower slot flag 4 cycles later at four lanes
+  // and 6 at eight, and first beats are 2 cycles apart, so a lane takes at
+  // most three messages on an old flag, which SLOT_FREE_MIN covers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choice_valid <= 1'b0;
+    end else begin
+      choice_valid <= choice_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice <= choice_next;
+    choice_upper <= choice_next >= LANE_BITS'(UPPER_FIRST);
+  end
+
+  always_comb begin
+    choice_open = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (choice == LANE_BITS'(lane)) begin
+        choice_open = open_lanes[lane];
+      end
+    end
+    choice_open = choice_open && choice_valid;
   end
 
   // head selection and transfer decision
@@ -124,21 +162,28 @@ module otx_dispatch
     input_beat = s_axis_tvalid && s_axis_tready;
     head_valid = skid_valid || input_beat;
     head_data = skid_valid ? skid_data : s_axis_tdata;
-    head_count = skid_valid ? skid_count : keep_count(s_axis_tkeep);
     head_last = skid_valid ? skid_last : s_axis_tlast;
 
-    take = head_valid && !meta_pending && (in_message || (choice_valid && ticket_ready));
+    // everything but the input beat is known early in the cycle
+    can_take = !meta_pending && (in_message || (choice_open && ticket_ready));
+    take = head_valid && can_take;
     take_first = take && !in_message;
 
-    message_length = {message_beats, 5'd0} + {2'd0, last_count};
+    // the skid entry holds the message's last beat in the metadata cycle
+    message_length = {message_beats - 3'd1, 5'd0} + {2'd0, skid_count};
     meta_word = {211'd0, message_length, message_user};
 
     if (meta_pending) begin
       bus_valid_next = !message_cut;
+      upper_next = !message_cut && message_upper;
+    end else if (in_message) begin
+      bus_valid_next = take && !message_cut;
+      upper_next = take && !message_cut && message_upper;
     end else begin
-      bus_valid_next = take && (take_first || !message_cut);
+      bus_valid_next = take;
+      upper_next = take && choice_upper;
     end
-    bus_lane_next = take_first ? choice : message_lane;
+    bus_lane_next = (in_message || meta_pending) ? message_lane : choice;
   end
 
   // skid and ready
@@ -147,8 +192,8 @@ module otx_dispatch
       skid_valid <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      skid_valid <= head_valid && !take;
-      s_axis_tready <= !(head_valid && !take) && !(input_beat && s_axis_tlast);
+      skid_valid <= head_valid && !can_take;
+      s_axis_tready <= !(head_valid && !can_take) && !(input_beat && s_axis_tlast);
     end
   end
 
@@ -197,20 +242,16 @@ module otx_dispatch
   always_ff @(posedge clk) begin
     if (take_first) begin
       message_lane <= choice;
-      message_upper <= (choice >= LANE_BITS'(UPPER_FIRST));
+      message_upper <= choice_upper;
     end
     // a message's metadata always leaves before the next first beat is
     // taken at the input, so tuser is kept once, not in the skid
     if (input_beat && input_first) begin
       message_user <= s_axis_tuser;
     end
+    // beats taken, the last one included
     if (take) begin
-      last_count <= head_count;
-      if (take_first) begin
-        message_beats <= head_last ? 2'd0 : 2'd1;
-      end else if (!head_last) begin
-        message_beats <= message_beats + 1'b1;
-      end
+      message_beats <= in_message ? message_beats + 3'd1 : 3'd1;
     end
   end
 
@@ -238,7 +279,7 @@ module otx_dispatch
     if (rst) begin
       upper_in_flight <= '0;
     end else begin
-      upper_in_flight[0] <= bus_valid_next && (bus_lane_next >= LANE_BITS'(UPPER_FIRST));
+      upper_in_flight[0] <= upper_next;
       for (int stage = 1; stage <= BUSY_STAGES; stage++) begin
         upper_in_flight[stage] <= upper_in_flight[stage-1];
       end

@@ -2,7 +2,7 @@ module otx_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16,
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1,
-  localparam int COUNT_BITS = $clog2(DEPTH + 3),
+  localparam int COUNT_BITS = $clog2(DEPTH + 4),
   localparam int COLUMNS = (DEPTH % 8 == 0) ? 8 : 1,
   localparam int ROWS = DEPTH / COLUMNS
 ) (
@@ -18,8 +18,11 @@ module otx_fifo #(
 
   // two registered entries stand in front of the store and are refilled on
   // a decision taken from registers, so a pop moves only those two; the
-  // FIFO holds DEPTH + 2 entries, a push into a full store is the user's
+  // FIFO holds DEPTH + 3 entries, a push into a full store is the user's
   // fault, and a pop of an empty FIFO does nothing
+  // The store is read into a landing register first, so the wide read never
+  // meets the pop in one cycle. An entry reaches the head three cycles after
+  // its push.
   logic [DEPTH-1:0][WIDTH-1:0] store;
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [ROWS-1:0]             read_row;
@@ -34,6 +37,9 @@ module otx_fifo #(
   logic [1:0][WIDTH-1:0]       front;
   logic [1:0]                  front_count;
   logic                        take;
+  logic [WIDTH-1:0]            landing;
+  logic                        landing_valid;
+  logic                        landing_moves;
 
   always_comb begin
     // the read position is a one-hot row and column, which makes the read a
@@ -47,13 +53,15 @@ module otx_fifo #(
       end
     end
 
-    store_read = store_filled && (front_count != 2'd2);
+    store_read = store_filled && (!landing_valid || (front_count != 2'd2));
     take = pop && (front_count != 2'd0);
+    landing_moves = landing_valid && ((front_count != 2'd2) || take);
     head_data = front[0];
     empty = (front_count == 2'd0);
     // the store count takes its events a cycle late, off the read decision
     store_single = (store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done)) == COUNT_BITS'(1);
-    count = store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done) + COUNT_BITS'(front_count);
+    count = store_count + COUNT_BITS'(pushed) - COUNT_BITS'(read_done) + COUNT_BITS'(landing_valid)
+            + COUNT_BITS'(front_count);
   end
 
   // store
@@ -95,23 +103,38 @@ module otx_fifo #(
     end
   end
 
-  // front entries
+  // landing and front entries
   always_ff @(posedge clk) begin
     if (rst) begin
+      landing_valid <= 1'b0;
       front_count <= '0;
     end else begin
-      front_count <= front_count + 2'(store_read) - 2'(take);
+      if (store_read) begin
+        landing_valid <= 1'b1;
+      end else if (landing_moves) begin
+        landing_valid <= 1'b0;
+      end
+      front_count <= front_count + 2'(landing_moves) - 2'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_read) begin
+      landing <= store_head;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      front[0] <= (front_count == 2'd1) ? store_head : front[1];
-    end else if (front_count == 2'd0) begin
-      front[0] <= store_head;
-    end
-    if (front_count == 2'd1) begin
-      front[1] <= store_head;
+      front[0] <= (front_count == 2'd1) ? landing : front[1];
+      front[1] <= landing;
+    end else begin
+      if (front_count == 2'd0) begin
+        front[0] <= landing;
+      end
+      if (front_count == 2'd1) begin
+        front[1] <= landing;
+      end
     end
   end
 

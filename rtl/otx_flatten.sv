@@ -103,7 +103,6 @@ module otx_flatten
   logic        load_request;
   logic [1:0]  load_word;
   logic [3:0]  load_pick;
-  logic [3:0]  load_next;
   logic [5:0]  word_addr;
   logic        load_landing;
   logic [1:0]  landing_word;
@@ -146,7 +145,8 @@ module otx_flatten
   logic [7:0]  base;
   logic        in_group;
   logic [7:0]  entries_left;
-  logic [8:0]  entry_length;
+  logic [7:0]  entry_length;
+  logic        entry_long;
   logic [7:0]  entry_first;
   logic [7:0]  entry_last;
   logic        loop_known;
@@ -314,31 +314,22 @@ module otx_flatten
   end
 
   // window loads
-  // The word to load is chosen from the fields of the current step and
-  // registered, and the read goes out a cycle later, which keeps the
-  // descriptor decode off the SRAM address. The window is rewritten only when
-  // the load lands, so the old word can still be read in the cycle before.
+  // The word to load is chosen from the fields of the current step. The
+  // window is rewritten only when the load lands, so the old word can still
+  // be read in the cycle before.
   assign load_on = (phase == PHASE_META) || (phase == PHASE_RUN);
 
   always_comb begin
-    load_next = '0;
+    load_pick = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (wanted[k] && !(load_landing && landing_word == 2'(k)) && !(load_request && load_pick[k])) begin
-        load_next = 4'b0001 << k;
+      if (wanted[k] && !(load_landing && landing_word == 2'(k))) begin
+        load_pick = 4'b0001 << k;
       end
     end
     load_word = {load_pick[3] || load_pick[2], load_pick[3] || load_pick[1]};
     word_addr = '0;
     for (int k = 0; k < 4; k++) begin
       word_addr = word_addr | ((data_word + 6'(k)) & {6{load_pick[k]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || msg_start) begin
-      load_pick <= '0;
-    end else if (!load_request || read_grant) begin
-      load_pick <= load_next;
     end
   end
 
@@ -609,17 +600,19 @@ module otx_flatten
       in_group <= 1'b0;
       entries_left <= '0;
       entry_length <= '0;
+      entry_long <= 1'b0;
       entry_first <= '0;
     end else if (group_start) begin
       entries_left <= count;
       // an entry of 256 bytes or more takes base past any message
-      entry_length <= {count_length[15:8] != 8'd0, count_length[7:0]};
+      entry_length <= count_length[7:0];
+      entry_long <= count_length[15:8] != 8'd0;
       in_group <= 1'b1;
       entry_first <= s1_addr + 8'd1;
       base <= (group_pos > 8'd252) ? 8'd255 : group_pos + 8'd3;
     end else if (entry_next) begin
       entries_left <= entries_left - 8'd1;
-      base <= (entry_length[8] || {1'b0, base} + {1'b0, entry_length[7:0]} > 9'd255) ? 8'd255 : base + entry_length[7:0];
+      base <= (entry_long || {1'b0, base} + {1'b0, entry_length} > 9'd255) ? 8'd255 : base + entry_length;
     end
   end
 
@@ -702,7 +695,7 @@ module otx_flatten
       long_step <= 1'b0;
       moved <= 1'b0;
     end else begin
-      moved <= moved || (near && load_next != '0);
+      moved <= moved || (near && load_request);
       got_first <= got_first | take_first;
       got_second <= got_second | take_second;
       if (long_start) begin
@@ -803,7 +796,7 @@ module otx_flatten
         fld_taglen[0] <= 2'd1;
         fld_tag[1] <= TAG_34;
         fld_type[1] <= TYPE_U32;
-        fld_size[1] <= size[1];
+        fld_size[1] <= 5'd0;
         fld_taglen[1] <= 2'd1;
       end else begin
         fld_tag[0] <= tag[0];

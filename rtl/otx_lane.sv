@@ -44,6 +44,30 @@ module otx_lane
   output logic                       bist_fail
 );
 
+  // bus entry register
+  // The bus reaches the far lanes across most of the die, so every lane takes
+  // it into a register before any logic.
+  logic                 entry_valid;
+  logic [LANE_BITS-1:0] entry_lane;
+  logic                 entry_first;
+  logic                 entry_meta;
+  logic [255:0]         entry_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= bus_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_lane <= bus_lane;
+    entry_first <= bus_first;
+    entry_meta <= bus_meta;
+    entry_data <= bus_data;
+  end
+
   // lane SRAM ports
   logic         ingress_ce;
   logic         ingress_we;
@@ -108,11 +132,11 @@ module otx_lane
   ) u_front (
     .clk(clk),
     .rst(rst),
-    .bus_valid(bus_valid),
-    .bus_lane(bus_lane),
-    .bus_first(bus_first),
-    .bus_meta(bus_meta),
-    .bus_data(bus_data),
+    .bus_valid(entry_valid),
+    .bus_lane(entry_lane),
+    .bus_first(entry_first),
+    .bus_meta(entry_meta),
+    .bus_data(entry_data),
     .slot_free(slot_free),
     .desc_we(desc_we),
     .desc_addr(desc_addr),

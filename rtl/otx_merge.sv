@@ -54,7 +54,7 @@ module otx_merge
 );
 
   localparam int CREDIT_BITS = $clog2(FIFO_DEPTH + 1);
-  localparam int TICKET_BITS = $clog2(TICKET_DEPTH + 3);
+  localparam int TICKET_BITS = $clog2(TICKET_DEPTH + 4);
   localparam int UPPER_TICKET_BITS = $clog2(TICKET_DEPTH + 3);
   localparam int UPPER_BEAT_BITS = $clog2(FIFO_DEPTH + 2);
 

@@ -118,14 +118,16 @@ module otx_merge_egress
     end
   end
 
-  // m_axis_tready reaches only the clock gate of the output register, the
-  // read pointer and three event flags
+  // m_axis_tready arrives late in the cycle, so it selects the output
+  // register's load and never reaches the clock gate, which is clocked early
+  // in the tree; the gate only stops the register while it is empty and
+  // nothing waits
   assign load = !m_axis_tvalid || m_axis_tready;
   assign take = load && available;
 
   otx_clock_gate u_output_clock_gate (
     .clk(clk),
-    .enable(load || rst),
+    .enable(m_axis_tvalid || available || rst),
     .test_enable(test_enable),
     .gated_clk(output_clk)
   );
@@ -133,14 +135,16 @@ module otx_merge_egress
   always_ff @(posedge output_clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
-    end else begin
+    end else if (load) begin
       m_axis_tvalid <= available;
     end
-    m_axis_tdata <= next_data;
-    m_axis_tkeep <= next_keep;
-    m_axis_tlast <= next_last;
-    m_axis_tuser <= next_user;
-    out_upper <= next_upper;
+    if (load) begin
+      m_axis_tdata <= next_data;
+      m_axis_tkeep <= next_keep;
+      m_axis_tlast <= next_last;
+      m_axis_tuser <= next_user;
+      out_upper <= next_upper;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -32,7 +32,7 @@ module otx_render
   output logic               render_idle
 );
 
-  localparam int TEXT_DEPTH = 3;
+  localparam int TEXT_DEPTH = 4;
 
   typedef struct packed {
     logic             first;
@@ -48,7 +48,8 @@ module otx_render
     logic [1:0]       x_taglen;
     logic             has_y;
     logic             y_first;
-    logic [4:0]       y_len;
+    logic [1:0]       y_taglen;
+    logic [4:0]       y_count;
   } side_t;
 
   typedef struct packed {
@@ -135,81 +136,114 @@ module otx_render
     end
   endfunction
 
+  // Slot values are worked out for both slots and chosen late, so the slot
+  // choice runs beside them instead of ahead. The magnitude of a negative
+  // value is taken here too, which leaves the converter its whole first cycle.
+  logic [1:0]       slot_has_x;
+  logic [1:0]       slot_bad_price;
+  logic [1:0]       slot_negative;
+  logic [1:0][63:0] slot_magnitude;
+  logic [1:0][4:0]  slot_point;
+  logic [1:0]       slot_has_y;
+  logic [1:0][19:0] slot_keep;
+  logic [1:0][4:0]  slot_count;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [3:0]  kind;
+    logic [71:0] bytes;
+    logic        is_null;
+    logic        exponent_ok;
+    logic        sign;
+    logic [63:0] width_mask;
+    logic [63:0] below;
+    logic [19:0] nonzero;
+    logic [19:0] in_size;
+
+    assign kind = fld_type[s];
+    assign bytes = fld_data[s][71:0];
+
+    // number
+    always_comb begin
+      case (kind)
+        TYPE_U8: is_null = &bytes[7:0];
+        TYPE_U16: is_null = &bytes[15:0];
+        TYPE_U32: is_null = &bytes[31:0];
+        TYPE_U64: is_null = &bytes[63:0];
+        TYPE_I8: is_null = bytes[7:0] == 8'h80;
+        TYPE_I16: is_null = bytes[15:0] == 16'h8000;
+        TYPE_I32: is_null = bytes[31:0] == 32'h8000_0000;
+        default: is_null = bytes[63:0] == 64'h8000_0000_0000_0000;
+      endcase
+
+      // exponent -18 to 0
+      exponent_ok = (bytes[71:64] == 8'h00) || (bytes[71:64] >= 8'hee);
+      slot_has_x[s] = numeric_type[s] && !is_null && (kind != TYPE_PRICE || exponent_ok);
+      slot_bad_price[s] = numeric_type[s] && kind == TYPE_PRICE && !is_null && !exponent_ok;
+
+      case (kind)
+        TYPE_U8, TYPE_I8: width_mask = 64'h0000_0000_0000_00ff;
+        TYPE_U16, TYPE_I16: width_mask = 64'h0000_0000_0000_ffff;
+        TYPE_U32, TYPE_I32: width_mask = 64'h0000_0000_ffff_ffff;
+        default: width_mask = '1;
+      endcase
+      case (kind)
+        TYPE_I8: sign = bytes[7];
+        TYPE_I16: sign = bytes[15];
+        TYPE_I32: sign = bytes[31];
+        TYPE_I64, TYPE_PRICE: sign = bytes[63];
+        default: sign = 1'b0;
+      endcase
+      slot_negative[s] = sign;
+
+      // two's complement: bits above the lowest set bit are inverted
+      below = prefix_or(bytes[63:0]) << 1;
+      slot_magnitude[s] = (bytes[63:0] ^ ({64{sign}} & below)) & width_mask;
+      slot_point[s] = (kind == TYPE_PRICE) ? 5'(8'd0 - bytes[71:64]) : 5'd0;
+    end
+
+    // text up to the first nul or its size
+    always_comb begin
+      for (int i = 0; i < 20; i++) begin
+        nonzero[i] = |fld_data[s][8*i +: 8];
+        in_size[i] = (kind == TYPE_CHAR) ? (i == 0) : (5'(i) < fld_size[s]);
+      end
+      slot_keep[s] = prefix_and(nonzero) & in_size;
+      slot_has_y[s] = string_type[s] && nonzero[0];
+
+      slot_count[s] = 5'd0;
+      for (int i = 1; i <= 20; i++) begin
+        if (slot_keep[s][i-1] && (i == 20 || !slot_keep[s][i])) begin
+          slot_count[s] = slot_count[s] | 5'(i);
+        end
+      end
+    end
+  end
+
   // number to convert
-  logic [3:0]  x_kind;
-  logic [71:0] x_bytes;
-  logic        x_null;
-  logic        exponent_ok;
   logic        has_x;
   logic        bad_price;
   logic        x_negative;
-  logic [63:0] x_raw;
+  logic [63:0] x_magnitude;
   logic [4:0]  x_point;
 
-  assign x_kind = fld_type[x_slot];
-  assign x_bytes = fld_data[x_slot][71:0];
-
-  always_comb begin
-    case (x_kind)
-      TYPE_U8: x_null = &x_bytes[7:0];
-      TYPE_U16: x_null = &x_bytes[15:0];
-      TYPE_U32: x_null = &x_bytes[31:0];
-      TYPE_U64: x_null = &x_bytes[63:0];
-      TYPE_I8: x_null = x_bytes[7:0] == 8'h80;
-      TYPE_I16: x_null = x_bytes[15:0] == 16'h8000;
-      TYPE_I32: x_null = x_bytes[31:0] == 32'h8000_0000;
-      default: x_null = x_bytes[63:0] == 64'h8000_0000_0000_0000;
-    endcase
-
-    // exponent -18 to 0
-    exponent_ok = (x_bytes[71:64] == 8'h00) || (x_bytes[71:64] >= 8'hee);
-    has_x = numeric_type[x_slot] && !x_null && (x_kind != TYPE_PRICE || exponent_ok);
-    bad_price = numeric_type[x_slot] && x_kind == TYPE_PRICE && !x_null && !exponent_ok;
-
-    case (x_kind)
-      TYPE_U8: x_raw = {56'd0, x_bytes[7:0]};
-      TYPE_U16: x_raw = {48'd0, x_bytes[15:0]};
-      TYPE_U32: x_raw = {32'd0, x_bytes[31:0]};
-      TYPE_I8: x_raw = {{56{x_bytes[7]}}, x_bytes[7:0]};
-      TYPE_I16: x_raw = {{48{x_bytes[15]}}, x_bytes[15:0]};
-      TYPE_I32: x_raw = {{32{x_bytes[31]}}, x_bytes[31:0]};
-      default: x_raw = x_bytes[63:0];
-    endcase
-    x_negative = x_raw[63] && ((x_kind >= TYPE_I8 && x_kind <= TYPE_I64) || x_kind == TYPE_PRICE);
-    x_point = (x_kind == TYPE_PRICE) ? 5'(8'd0 - x_bytes[71:64]) : 5'd0;
-  end
+  assign has_x = slot_has_x[x_slot];
+  assign bad_price = slot_bad_price[x_slot];
+  assign x_negative = slot_negative[x_slot];
+  assign x_magnitude = slot_magnitude[x_slot];
+  assign x_point = slot_point[x_slot];
 
   // text field string
   logic [159:0]     y_bytes;
   logic             has_y;
   logic [19:0]      y_keep;
-  logic [4:0]       y_count;
   logic [1:0]       y_taglen;
   logic [20:0][7:0] y_text;
   text_t            y_entry;
 
   assign y_bytes = fld_data[y_slot];
-  assign has_y = string_type[y_slot] && y_bytes[7:0] != 8'h00;
+  assign has_y = slot_has_y[y_slot];
+  assign y_keep = slot_keep[y_slot];
   assign y_taglen = fld_taglen[y_slot];
-
-  // text up to the first nul or its size
-  always_comb begin
-    logic [19:0] nonzero;
-    logic [19:0] in_size;
-
-    for (int i = 0; i < 20; i++) begin
-      nonzero[i] = |y_bytes[8*i +: 8];
-      in_size[i] = (fld_type[y_slot] == TYPE_CHAR) ? (i == 0) : (5'(i) < fld_size[y_slot]);
-    end
-    y_keep = prefix_and(nonzero) & in_size;
-
-    y_count = 5'd0;
-    for (int i = 1; i <= 20; i++) begin
-      if (y_keep[i-1] && (i == 20 || !y_keep[i])) begin
-        y_count = y_count | 5'(i);
-      end
-    end
-  end
 
   always_comb begin
     for (int i = 0; i < 21; i++) begin
@@ -286,12 +320,12 @@ module otx_render
     side_in.x_taglen = fld_taglen[x_slot];
     side_in.has_y = has_y;
     side_in.y_first = !y_slot;
-    side_in.y_len = 5'(y_taglen) + 5'd3 + y_count;
+    side_in.y_taglen = y_taglen;
+    side_in.y_count = slot_count[y_slot];
   end
 
-  // Input register. The slot choice and the sign extension fill a cycle, so
-  // the negation waits for the next one.
-  logic [63:0] entry_raw_q;
+  // input register
+  logic [63:0] entry_magnitude_q;
   side_t       entry_side_q;
   logic        entry_valid_q;
 
@@ -305,19 +339,13 @@ module otx_render
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      entry_raw_q <= x_raw;
+      entry_magnitude_q <= x_magnitude;
       entry_side_q <= side_in;
     end
   end
 
-  // two's complement: bits above the lowest set bit are inverted
-  logic [63:0] magnitude;
-
-  assign magnitude = entry_raw_q
-      ^ ({64{entry_side_q.negative}} & (prefix_or(entry_raw_q) << 1));
-
   // converter with the small fields alongside
-  side_t            side_out;
+  side_t            convert_side;
   logic             convert_valid;
   logic             convert_busy;
   logic [19:0][3:0] digits;
@@ -329,30 +357,70 @@ module otx_render
     .rst       (rst),
     .advance   (advance),
     .valid_in  (entry_valid_q),
-    .value     (magnitude),
+    .value     (entry_magnitude_q),
     .side_in   (entry_side_q),
     .valid_out (convert_valid),
     .digits    (digits),
-    .side_out  (side_out),
+    .side_out  (convert_side),
     .busy      (convert_busy)
   );
 
-  // digit analysis
+  // digit analysis, registered before the lengths are worked out
+  logic [20:0][3:0] frame;
+  logic [4:0]       top;
+  logic [4:0]       bottom;
+
+  otx_render_format u_format (
+    .digits (digits),
+    .point  (convert_side.point),
+    .frame  (frame),
+    .top    (top),
+    .bottom (bottom)
+  );
+
+  logic [20:0][3:0] frame_q;
+  logic [4:0]       top_q;
+  logic [4:0]       bottom_q;
+  // the point and the text size are used up here
+  // verilator lint_off UNUSEDSIGNAL
+  side_t            side_out;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0]       y_size_q;
+  logic             format_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      format_valid_q <= 1'b0;
+    end else if (advance) begin
+      format_valid_q <= convert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      frame_q <= frame;
+      top_q <= top;
+      bottom_q <= bottom;
+      side_out <= convert_side;
+      y_size_q <= 5'(convert_side.y_taglen) + 5'd3 + convert_side.y_count;
+    end
+  end
+
+  // number field length and where its digits start
+  logic [2:0]      prefix_len;
   logic [4:0]      x_len;
   logic [2:0][2:0] x_behind;
   placing_t        analysed;
 
-  otx_render_format u_format (
-    .digits   (digits),
-    .has_x    (side_out.has_x),
-    .negative (side_out.negative),
-    .point    (side_out.point),
-    .taglen   (side_out.x_taglen),
-    .frame    (analysed.frame),
-    .align    (analysed.align),
-    .length   (x_len),
-    .behind   (x_behind)
-  );
+  always_comb begin
+    prefix_len = 3'(side_out.x_taglen) + 3'd2 + 3'(side_out.negative);
+    x_len = side_out.has_x ? 5'(prefix_len) + top_q - bottom_q + 5'd2 : 5'd0;
+    analysed.frame = frame_q;
+    analysed.align = ternary(5'd25 - 5'(prefix_len) - top_q);
+  end
+
+  // shift of a field placed behind this one, which is 3 bytes long at the least
+  assign x_behind = ternary(x_len - 5'd3);
 
   // roles in the pair; a split pair places its second half behind the first
   logic            push;
@@ -364,9 +432,9 @@ module otx_render
   logic [2:0][2:0] head_behind_q;
   logic            behind_head;
 
-  assign y_len = side_out.has_y ? side_out.y_len : 5'd0;
+  assign y_len = side_out.has_y ? y_size_q : 5'd0;
 
-  assign y_behind = ternary(side_out.y_len - 5'd3);
+  assign y_behind = ternary(y_size_q - 5'd3);
 
   always_comb begin
     half_len = side_out.has_x ? x_len : y_len;
@@ -419,7 +487,7 @@ module otx_render
   assign out_open = !out_valid_q || pair_ready;
 
   always_comb begin
-    push = advance && convert_valid;
+    push = advance && format_valid_q;
     pop = main_valid_q && out_open;
     main_load = !main_valid_q || pop;
   end
@@ -451,7 +519,7 @@ module otx_render
   end
 
   // Text buffer. A text holds its entry from acceptance to placement, so a
-  // fourth text in flight stalls the front.
+  // fifth text in flight stalls the front.
   text_t                            text_q [TEXT_DEPTH];
   logic [TEXT_DEPTH-1:0]            text_write_q;
   logic [TEXT_DEPTH-1:0]            text_read_q;
@@ -575,7 +643,7 @@ module otx_render
   assign pair_len = 7'(out_len_q);
   assign pair_data = {80'd0, out_data_q};
 
-  assign render_idle = !entry_valid_q && !convert_busy && !main_valid_q && !skid_valid_q
+  assign render_idle = !entry_valid_q && !convert_busy && !format_valid_q && !main_valid_q && !skid_valid_q
       && !out_valid_q && !phase_q && !fault_q;
 
 endmodule

@@ -57,8 +57,11 @@ module otx_top
   localparam int TICKET_STAGES = 1;
 
   // an upper transfer keeps dispatch busy until it has passed the bus
-  // stages and its ticket shows in the merge's idle flag, with a cycle spare
-  localparam int BUSY_STAGES = ((PAIRS - 1 > TICKET_STAGES) ? PAIRS - 1 : TICKET_STAGES) + 1;
+  // stages and the lane's entry register and its ticket shows in the merge's
+  // idle flag, with a cycle spare
+  localparam int LANE_ENTRY_STAGES = 1;
+  localparam int BUS_STAGES = PAIRS - 1 + LANE_ENTRY_STAGES;
+  localparam int BUSY_STAGES = ((BUS_STAGES > TICKET_STAGES) ? BUS_STAGES : TICKET_STAGES) + 1;
 
   localparam int BUS_BITS = 256 + 1 + 1 + LANE_BITS + 1;
   localparam int REQUEST_BITS = 1 + LANE_BITS + 1;

@@ -40,6 +40,25 @@ module otx_lane
   output logic                       bist_fail
 );
 
+  // the lane takes the bus into a register before any logic
+  logic                 entry_valid;
+  logic [LANE_BITS-1:0] entry_lane;
+  logic                 entry_first;
+  logic                 entry_meta;
+  logic [255:0]         entry_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= bus_valid;
+    end
+    entry_lane <= bus_lane;
+    entry_first <= bus_first;
+    entry_meta <= bus_meta;
+    entry_data <= bus_data;
+  end
+
   typedef struct {
     int unsigned id;
     int          out_beats;
@@ -137,16 +156,16 @@ module otx_lane
       end
 
       // broadcast bus
-      if (bus_valid && bus_lane == LANE_BITS'(LANE_ID)) begin
-        if (bus_meta) begin
+      if (entry_valid && entry_lane == LANE_BITS'(LANE_ID)) begin
+        if (entry_meta) begin
           if (!receiving) begin
             $fatal(1, "lane %0d: metadata without a message", LANE_ID);
           end
           if (incoming_beats != incoming_expected_beats) begin
             $fatal(1, "lane %0d: message %0d had %0d beats, sent %0d", LANE_ID, incoming.id, incoming_beats, incoming_expected_beats);
           end
-          if (bus_data[36:5] != incoming.id || bus_data[4:0] != 5'(incoming.session) || bus_data[44:37] != 8'(incoming_length) || bus_data[255:45] != '0) begin
-            $fatal(1, "lane %0d: bad metadata %h for message %0d", LANE_ID, bus_data[63:0], incoming.id);
+          if (entry_data[36:5] != incoming.id || entry_data[4:0] != 5'(incoming.session) || entry_data[44:37] != 8'(incoming_length) || entry_data[255:45] != '0) begin
+            $fatal(1, "lane %0d: bad metadata %h for message %0d", LANE_ID, entry_data[63:0], incoming.id);
           end
           last_done = (now + incoming_delay > last_done + 1) ? now + incoming_delay : last_done + 1;
           incoming.done_at = last_done;
@@ -155,30 +174,30 @@ module otx_lane
           slot_release.push_back(last_release);
           receiving = 1'b0;
           received_count++;
-        end else if (bus_first) begin
+        end else if (entry_first) begin
           if (receiving) begin
             $fatal(1, "lane %0d: first beat inside a message", LANE_ID);
           end
           if (used_slots >= SLOTS) begin
-            $fatal(1, "lane %0d: message %0d dispatched with no free slot", LANE_ID, bus_data[31:0]);
+            $fatal(1, "lane %0d: message %0d dispatched with no free slot", LANE_ID, entry_data[31:0]);
           end
           used_slots++;
           receiving = 1'b1;
-          incoming.id = bus_data[31:0];
-          incoming.out_beats = int'(bus_data[39:32]);
-          incoming.out_keep = int'(bus_data[47:40]);
-          incoming_delay = longint'(bus_data[63:48]);
-          incoming_hold = longint'(bus_data[79:64]);
-          incoming_length = int'(bus_data[87:80]);
-          incoming_expected_beats = int'(bus_data[90:88]);
-          incoming.session = int'(bus_data[95:91]);
+          incoming.id = entry_data[31:0];
+          incoming.out_beats = int'(entry_data[39:32]);
+          incoming.out_keep = int'(entry_data[47:40]);
+          incoming_delay = longint'(entry_data[63:48]);
+          incoming_hold = longint'(entry_data[79:64]);
+          incoming_length = int'(entry_data[87:80]);
+          incoming_expected_beats = int'(entry_data[90:88]);
+          incoming.session = int'(entry_data[95:91]);
           incoming_beats = 1;
         end else begin
           if (!receiving) begin
             $fatal(1, "lane %0d: data beat without a first beat", LANE_ID);
           end
-          if (bus_data[31:0] != incoming.id || bus_data[63:32] != incoming_beats) begin
-            $fatal(1, "lane %0d: beat %0d of message %0d carries %h", LANE_ID, incoming_beats, incoming.id, bus_data[63:0]);
+          if (entry_data[31:0] != incoming.id || entry_data[63:32] != incoming_beats) begin
+            $fatal(1, "lane %0d: beat %0d of message %0d carries %h", LANE_ID, incoming_beats, incoming.id, entry_data[63:0]);
           end
           incoming_beats++;
         end

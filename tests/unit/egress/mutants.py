@@ -15,7 +15,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 FILE_LIST = ROOT / "tests/unit/egress/egress.f"
 WORK = ROOT / "build/egress/mutants"
 
-BUSY = "localparam int BUSY_STAGES = ((PAIRS - 1 > TICKET_STAGES) ? PAIRS - 1 : TICKET_STAGES) + 1;"
+BUSY = "localparam int BUSY_STAGES = ((BUS_STAGES > TICKET_STAGES) ? BUS_STAGES : TICKET_STAGES) + 1;"
 IDLE = "merge_upper_idle <= (upper_queued == '0) && !upper_in_line && !upper_written && (upper_beats == '0);"
 
 # name, file, text, replacement, test
@@ -33,12 +33,12 @@ MUTANTS = [
      "localparam int TICKET_MARGIN = 0;", "ticket_full"),
     ("bypass", "rtl/otx_merge_egress.sv", "    if (fifo_empty) begin", "    if (1'b0) begin", "order"),
     ("fifo_depth", "rtl/otx_top.sv", ".FIFO_DEPTH(OUT_FIFO_DEPTH)", ".FIFO_DEPTH({loop} - 1)", "throughput"),
-    ("slot_free", "rtl/otx_dispatch.sv", "eligible = lane_enable & slot_free;",
-     "eligible = lane_enable;", "slot_free"),
+    ("slot_free", "rtl/otx_dispatch.sv", "eligible = open_lanes & slot_free;",
+     "eligible = open_lanes;", "slot_free"),
     ("upper_dispatch", "rtl/otx_dispatch.sv", "if (!upper_dispatch_en) begin", "if (1'b0) begin",
      "power_down"),
-    ("meta_length", "rtl/otx_dispatch.sv", "message_length = {message_beats, 5'd0} + {2'd0, last_count};",
-     "message_length = {message_beats, 5'd0} + {2'd0, last_count} - 8'd1;", "order"),
+    ("meta_length", "rtl/otx_dispatch.sv", "message_length = {message_beats - 3'd1, 5'd0} + {2'd0, skid_count};",
+     "message_length = {message_beats - 3'd1, 5'd0} + {2'd0, skid_count} - 8'd1;", "order"),
     ("message_cut", "rtl/otx_dispatch.sv", "        message_cut <= 1'b1;", "        message_cut <= 1'b0;",
      "flush"),
     ("upper_busy", "rtl/otx_top.sv", BUSY, "localparam int BUSY_STAGES = 0;", "power_down"),

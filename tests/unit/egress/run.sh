@@ -6,7 +6,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 lanes=${1:-}
 [ $# -gt 0 ] && shift
-out=build/egress/sim${lanes:+_lanes$lanes}
+out=${OUT:-build/egress}/sim${lanes:+_lanes$lanes}
 mkdir -p "$out"
 sed "s#^rtl/otx_pkg.sv#${lanes:+$out/}otx_pkg.sv#" tests/unit/egress/egress.f > "$out/files.f"
 if [ -n "$lanes" ]; then

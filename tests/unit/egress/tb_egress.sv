@@ -209,13 +209,17 @@ module tb_egress;
   end
 
   // dispatch choices and the bus
+  // the choice is registered, so it follows the slot flags of the cycle before
+  logic [LANES-1:0] slot_free_before;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    slot_free_before <= dut.u_dispatch.slot_free;
     if (rst_n && dut.u_dispatch.take_first) begin
       int lane;
       lane = int'(dut.u_dispatch.choice);
       if (!dut.u_dispatch.lane_enable[lane]) fail($sformatf("dispatch chose disabled lane %0d", lane));
-      if (!dut.u_dispatch.slot_free[lane]) fail($sformatf("dispatch chose lane %0d without slot_free", lane));
+      if (!slot_free_before[lane]) fail($sformatf("dispatch chose lane %0d without slot_free", lane));
       if (lane >= UPPER_FIRST && !dut.u_dispatch.upper_dispatch_en) fail($sformatf("dispatch chose upper lane %0d while not allowed", lane));
       dispatch_order.push_back(lane);
     end

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/front/sim
+out=${OUT:-build/front/sim}
 mkdir -p $out
 
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module otx_lane_front \

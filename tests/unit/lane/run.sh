@@ -3,7 +3,7 @@
 # Run from the checkout's root; builds go to build/lane.
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/lane
+out=${OUT:-build/lane}
 mkdir -p "$out"
 passed=0
 failed=0

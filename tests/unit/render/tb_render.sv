@@ -138,7 +138,7 @@ module tb_render;
   endfunction
 
   // text buffer model: a text taken in cycle c holds its slot until cycle c + latency
-  int     text_slots = 3;
+  int     text_slots = 4;
   longint latency = 0;
   longint text_taken[$];
 
@@ -209,7 +209,8 @@ module tb_render;
         end
         settle();
       end while (!taken);
-      if (mode == 0 && held != expected_held) begin
+      // taken before the model lets the last step go counts as well
+      if (mode == 0 && (held != expected_held || step < steps)) begin
         $display("rate: transfer %0d took %0d cycles, expected %0d", i, held, expected_held);
         failed++;
       end
