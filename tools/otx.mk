@@ -33,24 +33,36 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGES := yosys 1_synth \
   2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc \
-  4_1_cts 4_cts
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc 5_4_eco \
+  6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
+
+# stages that run the project's own script in place of the stock one
+FLOW_OWN_SCRIPTS := 4_1_cts:flow/cts.tcl 5_1_grt:flow/global_route.tcl 5_4_eco:flow/eco.tcl
 
 # make flow FROM=2_4_floorplan_pdn restarts from that stage
 FROM ?= yosys
 TO ?= 3_place.sdc
 flow_steps = $(wordlist $(call stage_index,$(FROM)),$(call stage_index,$(TO)),$(FLOW_STAGES))
 stage_index = $(firstword $(foreach n,$(shell seq $(words $(FLOW_STAGES))),$(if $(filter $(1),$(word $(n),$(FLOW_STAGES))),$(n))))
+own_script = $(patsubst $(1):%,%,$(filter $(1):%,$(FLOW_OWN_SCRIPTS)))
 
-.PHONY: flow flow-floorplan flow-place
+.PHONY: flow flow-floorplan flow-place flow-route
 flow: $(SYNTH_NETLIST)
 	@test -n "$(flow_steps)" || (echo "unknown stage $(FROM) or $(TO)"; exit 1)
-	$(ORFS) $(addprefix do-,$(flow_steps))
+	@set -e; $(foreach step,$(flow_steps),\
+	  $(if $(call own_script,$(step)),\
+	    echo "== $(step): $(call own_script,$(step))"; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(call own_script,$(step)) RUN_LOG_NAME_STEM=$(step) > /dev/null;,\
+	    echo "== $(step)"; $(ORFS) do-$(step);))
 
 flow-floorplan: $(SYNTH_NETLIST)
 	$(MAKE) -f tools/otx.mk flow FROM=$(FROM) TO=2_floorplan.sdc
 
 flow-place:
 	$(MAKE) -f tools/otx.mk flow FROM=3_1_place_gp_skip_io TO=3_place.sdc
+
+flow-route:
+	$(MAKE) -f tools/otx.mk flow FROM=4_1_cts TO=gds
 
 # placed DEF and timing at both corners
 .PHONY: flow-report
@@ -67,6 +79,16 @@ check-floorplan:
 check-floorplan-bad:
 	tests/cases/floorplan_bad/expect_fail.sh
 
+# scan chains against the plan
+SCAN_REPORT := $(FLOW_WORK)/reports/asap7/otx_top/base/scan_chains.json
+
+.PHONY: check-chains check-chains-bad
+check-chains:
+	python3 scripts/check_chains.py $(SCAN_REPORT) $(FLOW_WORK)/otx_top.placed.def
+
+check-chains-bad:
+	tests/cases/chains_bad/expect_fail.sh
+
 # picture of the placed design
 .PHONY: flow-picture
 flow-picture:
@@ -79,6 +101,34 @@ flow-early:
 	signoff run signoff/otx.toml --early $(FLOW_WORK)/otx_top.placed.def --out $(FLOW_WORK)/early
 
 # the flow's own static drop on each supply, fed at the bump points
-.PHONY: flow-ir
+.PHONY: flow-ir flow-picture-final
+# each supply's worst drop against the limit of 2.4% of 0.7 V
+IR_STAGE ?= 6_final
+IR_LIMIT_PCT ?= 2.4
 flow-ir:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_placed.tcl RUN_LOG_NAME_STEM=3_ir_placed OTX_REPORT_DIR=$(FLOW_WORK)/reports
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_$(IR_STAGE) \
+	  OTX_REPORT_DIR=$(FLOW_WORK)/reports OTX_IR_STAGE=$(IR_STAGE) > $(FLOW_WORK)/reports/ir_$(IR_STAGE).log 2>&1
+	awk -v limit=$(IR_LIMIT_PCT) '/Percentage drop/ { n++; print; if ($$4 + 0 > limit) bad++ } \
+	  END { if (n != 3) { print "ir: expected three supplies, found " n; exit 1 } exit bad > 0 }' \
+	  $(FLOW_WORK)/reports/ir_$(IR_STAGE).log
+
+# the routed design's own checks: constraints, macros, supplies, wiring, router violations, slack
+FINAL_CHECKS := $(FLOW_WORK)/reports/final_checks.json
+FINAL_LOG := $(FLOW_WORK)/reports/final_checks.log
+
+.PHONY: flow-final check-final-bad
+flow-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_checks.tcl RUN_LOG_NAME_STEM=final_checks \
+	  OTX_REPORT_DIR=$(FLOW_WORK)/reports > $(FINAL_LOG) 2>&1 || (tail -20 $(FINAL_LOG); exit 1)
+	cat $(FINAL_CHECKS)
+
+check-final-%:
+	python3 scripts/check_final.py $* $(FINAL_CHECKS) --log $(FINAL_LOG)
+
+check-final-bad:
+	tests/cases/final_bad/expect_fail.sh
+
+# picture of the routed design
+flow-picture-final:
+	OTX_DEF=$(FLOW_WORK)/results/asap7/otx_top/base/6_final.def OTX_PICTURE=$(FLOW_WORK)/otx_top.final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui scripts/layout_picture.tcl > $(FLOW_WORK)/reports/picture_final.log 2>&1

@@ -45,8 +45,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_clamp_*.g_bit*.u_clamp]
 
 # enables of eight or more bits become clock gates, since the library's flip-flops have no enable
-# and a hold multiplexer costs a cell a bit
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+# and a hold multiplexer costs a cell a bit. The egress output register loads on m_axis_tready,
+# which comes late; a gate on it would be clocked early in the tree and miss its enable check, so
+# that register keeps its multiplexer.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -except {u_merge.u_egress.m_axis_* u_merge.u_egress.out_upper}
 
 set_thread_count $::env(SYNTH_THREADS)
 
