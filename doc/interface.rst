@@ -46,8 +46,8 @@ port                   dir    width  edge     function
 ``pwr_sw_good``        in     1      south    ``VDD_SW`` is within range
 ``scan_en``            in     1      south    scan shift enable
 ``scan_mode``          in     1      south    test mode, opens the region's clock gate
-``scan_in``            in     32     south    scan chain inputs
-``scan_out``           out    32     south    scan chain outputs
+``scan_in``            in     40     south    scan chain inputs
+``scan_out``           out    40     south    scan chain outputs
 =====================  =====  =====  =======  ==================================================
 
 ============================  =========================  ============================

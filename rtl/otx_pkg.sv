@@ -49,7 +49,7 @@ package otx_pkg;
   parameter int REGION_RELEASE_CYCLES = 4;
 
   // test
-  parameter int SCAN_CHAINS = 32;
+  parameter int SCAN_CHAINS = 40;
 
   // verilator lint_on UNUSEDPARAM
 
