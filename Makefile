@@ -1,12 +1,13 @@
 include tools/otx.mk
 -include tools/equiv.mk
+-include tools/gate.mk
 
 SIGNOFF_CONFIG = signoff/otx.toml
 FLOW_PLACED_DEF = $(FLOW_WORK)/otx_top.placed.def
 
-.PHONY: all cases model test-model bench mutants place checks ci signoff
+.PHONY: all cases model test-model bench mutants place route checks ci signoff
 
-all: place
+all: route
 
 # reference model and generated cases
 cases:
@@ -22,7 +23,7 @@ model:
 
 # testbench on the RTL through sign-off's own runner
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 4
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only bench,mutants --out build/signoff/mutants
@@ -33,30 +34,55 @@ place: synth
 	$(MAKE) -f tools/otx.mk flow-report
 	$(MAKE) -f tools/otx.mk flow-picture
 
-checks:
-	scripts/run_steps.sh \
+# the whole layout to GDS, its placed and routed reports, pictures and own checks' inputs
+route: synth
+	$(MAKE) -f tools/otx.mk flow FROM=yosys TO=gds
+	$(MAKE) -f tools/otx.mk flow-report
+	$(MAKE) -f tools/otx.mk flow-final
+	$(MAKE) -f tools/otx.mk flow-picture-final
+
+FINAL_ITEMS = unconstrained sdc macros supplies unrouted drc setup hold
+GATE_INPUTS = GATE_DEF=$(FLOW_WORK)/results/asap7/otx_top/base/6_final.def
+
+# the project's own checks of a routed layout
+OWN_CHECKS = \
+	  $(foreach item,$(FINAL_ITEMS),final_$(item) "$(MAKE) -f tools/otx.mk check-final-$(item)") \
+	  final_bad "$(MAKE) -f tools/otx.mk check-final-bad" \
 	  floorplan "$(MAKE) -f tools/otx.mk check-floorplan" \
 	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad" \
+	  chains "$(MAKE) -f tools/otx.mk check-chains" \
+	  chains_bad "$(MAKE) -f tools/otx.mk check-chains-bad" \
 	  clamps "$(MAKE) check-clamps" \
 	  clamps_bad "$(MAKE) check-clamps-bad" \
 	  slvt "$(MAKE) check-slvt" \
 	  slvt_bad "$(MAKE) check-slvt-bad" \
 	  xcheck "$(MAKE) xcheck" \
-	  xcheck_bad "$(MAKE) xcheck-bad"
+	  xcheck_bad "$(MAKE) xcheck-bad" \
+	  gate_scan "$(MAKE) gate-scan $(GATE_INPUTS)" \
+	  gate_scan_bad "$(MAKE) gate-scan-bad $(GATE_INPUTS)" \
+	  gate_power "$(MAKE) gate-power $(GATE_INPUTS)" \
+	  gate_power_bad "$(MAKE) gate-power-bad $(GATE_INPUTS)" \
+	  gate_xcheck "$(MAKE) gate-xcheck $(GATE_INPUTS)" \
+	  flow_ir "$(MAKE) -f tools/otx.mk flow-ir"
+
+checks:
+	scripts/run_steps.sh $(OWN_CHECKS)
 
 # the project's CI: every step runs, and a failure fails unless signoff/pending lists its key
 ci:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  bench "$(MAKE) bench" \
-	  place "$(MAKE) place" \
+	  route "$(MAKE) route" \
 	  early "$(MAKE) -f tools/otx.mk flow-early" \
 	  equiv "$(MAKE) equiv" \
-	  floorplan "$(MAKE) -f tools/otx.mk check-floorplan" \
-	  floorplan_bad "$(MAKE) -f tools/otx.mk check-floorplan-bad" \
-	  clamps "$(MAKE) check-clamps" \
-	  clamps_bad "$(MAKE) check-clamps-bad" \
-	  slvt "$(MAKE) check-slvt" \
-	  slvt_bad "$(MAKE) check-slvt-bad" \
-	  xcheck "$(MAKE) xcheck" \
-	  xcheck_bad "$(MAKE) xcheck-bad"
+	  $(OWN_CHECKS)
+
+# the level from a clean checkout to GDS, every own check, then every check of sign-off
+signoff:
+	scripts/run_steps.sh \
+	  model_tests "python3 -m pytest model -q" \
+	  route "$(MAKE) route" \
+	  equiv "$(MAKE) equiv" \
+	  $(OWN_CHECKS) \
+	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4"

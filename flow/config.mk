@@ -30,6 +30,7 @@ export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
 export FOOTPRINT_TCL = $(OTX_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(OTX_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTX_ROOT)/flow/scan_stitch.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(OTX_ROOT)/flow/pdn.tcl
@@ -52,3 +53,19 @@ export SKIP_REPORT_METRICS = 1
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export OTX_FLOW_DIR = $(OTX_ROOT)/flow
+export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
+
+# the layout times the shift paths too, so that their hold is repaired; sign-off's modes hold
+# scan_en by case analysis
+export OTX_SCAN_EN_FREE = 1
+
+# clock tree: the project's own script, LVT buffers
+export OTX_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export OTX_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export OTX_CTS_ARGS ?=
+
+# routing and final report; the drop analysis is the project's own, fed at the bumps
+export PRE_FINAL_REPORT_TCL = $(OTX_ROOT)/flow/final_supplies.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -28,7 +28,7 @@ while {$changed} {
     set outside 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
       if {[$iterm isInputSignal]} {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [is_switched [$driver getInst]]} {

@@ -33,8 +33,25 @@ foreach row [$block getRows] {
   }
 }
 
-set region_x0 [expr {$core_x0 + [snap [expr {$west_strip * $dbu}] $site_width]}]
+# the supply bumps (flow/pdn.tcl) stand in columns 50 um apart from the middle of the east strip;
+# the west strip widens to hold the westernmost column's 16 um pads whole, so that the always-on
+# cells above the mid-line have VDD bumps of their own
 set region_x1 [expr {$core_x1 - [snap [expr {$east_strip * $dbu}] $site_width]}]
+set bump_pitch 50.0
+set pad_size 16.0
+set widest_west_strip 45.0
+set supply_x [expr {($core_x1 + $region_x1) / 2.0 / $dbu}]
+set core_west [expr {$core_x0 / double($dbu)}]
+set column_x [expr {$supply_x - $bump_pitch * floor(($supply_x - $core_west - $pad_size / 2) / $bump_pitch)}]
+set needed [expr {$column_x + $pad_size / 2 + 1.0 - $core_west}]
+if {$needed > $west_strip && $needed <= $widest_west_strip} {
+  set west_strip $needed
+}
+set region_x0 [expr {$core_x0 + [snap [expr {$west_strip * $dbu}] $site_width]}]
+if {$region_x0 < ($column_x + $pad_size / 2) * $dbu} {
+  set region_x0 [expr {$region_x0 + $site_width}]
+}
+puts "floorplan: west strip [format %.2f [expr {($region_x0 - $core_x0) / double($dbu)}]] um, VDD bump column at [format %.2f $column_x] um"
 set gap [snap [expr {$domain_gap * $dbu}] $site_width]
 
 # netlist cells carry a mark, so that later steps can tell the cells that repair adds
@@ -73,6 +90,10 @@ if {$upper_y < $mid_y} {
   incr upper_y $track_pitch
 }
 
+# macros stand ten M4 tracks apart, across the mid-line and within a stack, so that pins and
+# obstructions on M4 keep their spacing
+set macro_gap [expr {10 * $track_pitch}]
+
 proc place_lane_macro {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   place_macro -macro_name [$inst getName] -exact \
@@ -91,15 +112,23 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
     set stack_height [[$ingress getMaster] getHeight]
     set stack_x [expr {$tile_x + $tile_width - $stack_width}]
 
+    # within a stack the gap shrinks to what the lower half leaves, but no less than three tracks
+    set room [expr {($lower_y - 2 * $stack_height - $core_y0) / $track_pitch * $track_pitch}]
+    set stack_gap [expr {min($macro_gap, $room, $core_y1 - $upper_y - $macro_gap - 2 * $stack_height)}]
+    set stack_gap [expr {$stack_gap / $track_pitch * $track_pitch}]
+    if {$stack_gap < 3 * $track_pitch} {
+      utl::error FLW 705 "a lane's SRAM stack does not fit half the core with three tracks between its macros"
+    }
+
     # lower lanes below the mid-line; upper lanes mirrored about it
     if {$lane < $tiles} {
       place_lane_macro $desc $tile_x [expr {$lower_y - $desc_height}] MY
       place_lane_macro $ingress $stack_x [expr {$lower_y - $stack_height}] R0
-      place_lane_macro $asm $stack_x [expr {$lower_y - 2 * $stack_height}] R0
+      place_lane_macro $asm $stack_x [expr {$lower_y - 2 * $stack_height - $stack_gap}] R0
     } else {
-      place_lane_macro $desc $tile_x $upper_y R180
-      place_lane_macro $ingress $stack_x $upper_y MX
-      place_lane_macro $asm $stack_x [expr {$upper_y + $stack_height}] MX
+      place_lane_macro $desc $tile_x [expr {$upper_y + $macro_gap}] R180
+      place_lane_macro $ingress $stack_x [expr {$upper_y + $macro_gap}] MX
+      place_lane_macro $asm $stack_x [expr {$upper_y + $macro_gap + $stack_gap + $stack_height}] MX
     }
   }
 }
@@ -270,8 +299,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# ingress over the middle of the west edge, egress within 60 um of the east edge's middle
-place_edge [port_order $west_pins] M4 west [expr {$die_mid_y - 100 * $dbu}] [expr {$die_mid_y + 100 * $dbu}]
+# ingress over the middle 200 um of the west edge, or all of it but 5 um at each end, and egress
+# within 60 um of the east edge's middle
+set west_span [expr {min(100 * $dbu, ($die_y1 - $die_y0) / 2 - 5 * $dbu)}]
+place_edge [port_order $west_pins] M4 west [expr {$die_mid_y - $west_span}] [expr {$die_mid_y + $west_span}]
 place_edge [port_order $east_pins] M4 east [expr {$die_mid_y - 55 * $dbu}] [expr {$die_mid_y + 55 * $dbu}]
 
 # south: test pins at the ends, the control port between, the clocks in the middle

@@ -67,30 +67,38 @@ set mid_y [expr {[$region_box yMin] / double($dbu)}]
 set supply_x [expr {($core_x1 + [$region_box xMax] / double($dbu)) / 2}]
 set supply_y [expr {$mid_y + $bump_pitch / 2}]
 
-# straps of M8 and M9: three of a net under each pad, so that the whole pad feeds the grid
-set top_width 1.6
+# straps of M9: three of a net under each pad, so that the whole pad feeds the grid
+set top_width 2.0
 set pad_straps {-5.0 0.0 5.0}
+set m8_width 2.0
 
 proc phase {position origin pitch} {
   set value [expr {fmod($position - $origin, $pitch)}]
   expr {$value < 0 ? $value + $pitch : $value}
 }
 
-proc add_grid {grid origin_x origin_y} {
-  upvar supply_x supply_x supply_y supply_y bump_pitch bump_pitch top_width top_width pad_straps pad_straps
+proc add_grid {grid power origin_x origin_y} {
+  upvar supply_x supply_x supply_y supply_y bump_pitch bump_pitch top_width top_width pad_straps pad_straps \
+    m8_width m8_width
 
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 1.0
+
+  # M8 carries no signals, so its straps are wide and even, a pair every eighth of the bump pitch;
+  # M9 straps sit under the pads alone
+  set offset_y [phase $supply_y $origin_y [expr {$bump_pitch / 4}]]
+  add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$bump_pitch / 8 - $m8_width}] \
+    -pitch [expr {$bump_pitch / 4}] -offset $offset_y -starts_with POWER
+  # each net's columns on their own, so that a grid whose edge falls between a supply and a VSS
+  # column still gets the column inside it
   foreach shift $pad_straps {
-    set offset_x [phase [expr {$supply_x + $shift}] $origin_x $bump_pitch]
-    set offset_y [phase [expr {$supply_y + $shift}] $origin_y $bump_pitch]
-    add_pdn_stripe -grid $grid -layer M8 -width $top_width -spacing [expr {$bump_pitch / 2 - $top_width}] \
-      -pitch $bump_pitch -offset $offset_y -starts_with POWER
-    add_pdn_stripe -grid $grid -layer M9 -width $top_width -spacing [expr {$bump_pitch / 2 - $top_width}] \
-      -pitch $bump_pitch -offset $offset_x -starts_with POWER
+    foreach {net position} [list $power [expr {$supply_x + $shift}] VSS [expr {$supply_x + $bump_pitch / 2 + $shift}]] {
+      add_pdn_stripe -grid $grid -layer M9 -width $top_width -pitch $bump_pitch \
+        -offset [phase $position $origin_x $bump_pitch] -nets $net
+    }
   }
 
   add_pdn_connect -grid $grid -layers {M1 M2}
@@ -105,7 +113,7 @@ proc add_grid {grid origin_x origin_y} {
 
 # always-on grid
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
-add_grid core_grid $core_x0 $core_y0
+add_grid core_grid VDD $core_x0 $core_y0
 
 # the bump columns leave the west strip without VDD on M9 and the east strip without VSS, so their
 # upper halves hung on the rails (97% drop); extra M9 straps run down both strips
@@ -116,7 +124,7 @@ foreach {net center} [list VDD [expr {$core_x0 + 5.0}] VSS [expr {$core_x0 + 9.5
 
 # switched grid over the region
 define_pdn_grid -name switched_grid -voltage_domains SWITCHED -pins M9
-add_grid switched_grid [expr {[$region_box xMin] / double($dbu)}] $mid_y
+add_grid switched_grid VDD_SW [expr {[$region_box xMin] / double($dbu)}] $mid_y
 
 # macros: M5 straps reach their M4 supply pins; the upper half's macros are the mirrored ones
 define_pdn_grid -name core_macros -voltage_domains CORE -macro -cells {fakeram.*} -orient {R0 MY} -halo 2.0

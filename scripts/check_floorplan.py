@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-WEST_STRIP_UM = 20.0
+WEST_STRIP_UM = (20.0, 45.0)
 EAST_STRIP_UM = 30.0
 STRIP_TOLERANCE_UM = 1.0
 UTILIZATION_PCT = 63.0
@@ -389,9 +389,10 @@ def check(design, sizes, settings):
             um(area_box[1]), um(area_box[3])))
     west, east = um(area_box[0] - core[0]), um(core[2] - area_box[2])
     notes.append("region from %.2f um off the west edge to %.2f um off the east edge" % (west, east))
-    if abs(west - WEST_STRIP_UM) > STRIP_TOLERANCE_UM or abs(east - EAST_STRIP_UM) > STRIP_TOLERANCE_UM:
-        misses.append("VDD_SW region leaves %.2f um west and %.2f um east, not %.0f and %.0f" % (
-            west, east, WEST_STRIP_UM, EAST_STRIP_UM))
+    if not WEST_STRIP_UM[0] - STRIP_TOLERANCE_UM <= west <= WEST_STRIP_UM[1] or \
+            abs(east - EAST_STRIP_UM) > STRIP_TOLERANCE_UM:
+        misses.append("VDD_SW region leaves %.2f um west and %.2f um east, not %.0f to %.0f and %.0f" % (
+            west, east, WEST_STRIP_UM[0], WEST_STRIP_UM[1], EAST_STRIP_UM))
     switched = re.compile(r"^(g_lane\[(%s)\]|g_half\[1\])\." % "|".join(
         str(lane) for lane in range(tiles, count)))
     outside, ungrouped, intruders = [], [], []

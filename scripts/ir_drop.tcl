@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(OTX_IR_STAGE)
+load_design $stage.odb $stage.sdc
 
 set reports $::env(OTX_REPORT_DIR)
 file mkdir $reports
@@ -21,5 +22,5 @@ foreach net {VDD VDD_SW VSS} {
     puts $file "[string map {{ } {}} $point], 1, [expr {$net eq "VSS" ? 0.0 : 0.7}]"
   }
   close $file
-  analyze_power_grid -net $net -corner slow -vsrc $vsrc -voltage_file $reports/ir_$net.csv
+  analyze_power_grid -net $net -corner slow -vsrc $vsrc -voltage_file $reports/ir_${stage}_$net.csv
 }

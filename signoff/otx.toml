@@ -1,10 +1,14 @@
 include = "signoff/otx.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"
+flow = "build/flow/results/asap7/otx_top/base"
+
 [files]
-synth = "build/synth/otx_top.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$synth/otx_top.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins leave the tree builder's sinks, so that it does not build them a tree of their
+# own ahead of the registers; they join the register tree's leaves afterwards
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 740 "[$inst getName] has no clock"
+  }
+  dict set sram_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins held back"
+
+# clock wires are estimated on M5, where the router puts them
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $::env(OTX_CTS_ROOT_BUFFER) -buf_list $::env(OTX_CTS_BUFFERS) {*}$::env(OTX_CTS_ARGS)
+
+# new cells join the switched domain where they belong before each legalization
+proc legalize {} {
+  source $::env(OTX_FLOW_DIR)/domains.tcl
+  detailed_placement
+}
+legalize
+
+# each SRAM hangs on the leaf net of its own tree whose driver is nearest to its clock pin
+proc tree_leaves {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set pending [list [$block findNet $root_name]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|CLKBUF|INV)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+dict for {name root} $sram_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set x [[$pin getBBox] xCenter]
+  set y [[$pin getBBox] yCenter]
+  set best ""
+  set best_distance 0
+  foreach net [tree_leaves $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 741 "no leaf of $root's tree for $name"
+  }
+  $pin connect $best
+  puts "cts: $name on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its driver"
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(OTX_SDC)
+set_propagated_clock [all_clocks]
+source $::env(OTX_FLOW_DIR)/port_clocks.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing_helper
+legalize
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
