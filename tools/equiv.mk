@@ -106,7 +106,7 @@ EQUIV_NOSCAN_COPY = python3 scripts/drop_ports.py $(EQUIV_LAYOUT_NETLIST) --top 
 equiv-layout: $(SYNTH_NETLIST) $(EQUIV_REF_NOSCAN) $(EQUIV_LAYOUT_NETLIST)
 	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) || \
 	  (echo "equiv: the layout was built from another netlist than $(SYNTH_NETLIST); rerun the flow"; exit 1)
-	$(call eqcheck_run,rtl_layout,$(EQUIV_REF_NOSCAN),$(EQUIV_NOSCAN_COPY),"constants: {scan_en: 0, scan_mode: 0}")
+	$(call eqcheck_run,rtl_layout,$(EQUIV_REF_NOSCAN),$(EQUIV_NOSCAN_COPY),"constants: {scan_en: 0$(comma) scan_mode: 0}")
 
 # clamp structure of both netlists. Cells that layout added carry no hierarchy in their names and
 # are placed in the domain of their driver, so the placed netlist is checked with --follow-added.
