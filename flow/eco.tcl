@@ -27,9 +27,12 @@ set hold [sta::worst_slack_cmd min]
 puts "eco: before, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
 report_tns -digits 1
 
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to repair"
-} else {
+# each round repairs on extracted wires, legalizes, and routes again the nets it touched; rounds
+# stop when nothing fails or a round gains less than a picosecond
+set rounds 0
+while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
+  incr rounds
+
   # where every cell stood, to find what the repair touched
   set before {}
   foreach inst [$block getInsts] {
@@ -59,16 +62,19 @@ if {$setup >= 0 && $hold >= 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: round $rounds, [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
 
   extract
-  puts "eco: after, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-    hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  set last_setup $setup
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: after round $rounds, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
   report_tns -digits 1
+  if {$setup < 0 && $setup - $last_setup < 1e-12} break
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -332,10 +332,30 @@ foreach class {always_on switched fabric} {
       $column addInst $cell
       [$cell findITerm A] connect $previous
       [$cell findITerm B] connect [lindex $clamp_enable 0]
-      [$cell findITerm Y] connect $output_net
       set y [expr {min(max($last_y, [$box yMin]), [$box yMax] - [$clamp_master getHeight])}]
       $cell setOrigin [$box xMin] $y
       $cell setPlacementStatus PLACED
+
+      # the kept clamp drives only a buffer beside it, so that repair can buffer the long way to
+      # the pin
+      set clamped [odb::dbNet_create $block scan_out_clamped_$chain]
+      [$cell findITerm Y] connect $clamped
+      set driver [odb::dbInst_create $block $buffer_master scan_out_driver_$chain]
+      [$driver findITerm A] connect $clamped
+      [$driver findITerm Y] connect $output_net
+      $driver setOrigin [$box xMin] $y
+      $driver setPlacementStatus PLACED
+
+      # kept like the RTL's clamps: repair would otherwise swap its pins or rebuild it as a new cell,
+      # which the domain hook then puts behind its switched driver on VDD_SW. A kept cell refuses
+      # new connections, so its supplies are joined first.
+      foreach iterm [$cell getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+          POWER { $iterm connect [$block findNet VDD] }
+          GROUND { $iterm connect [$block findNet VSS] }
+        }
+      }
+      $cell setDoNotTouch 1
       set clamp_name [json_string scan_out_clamp_$chain]
     } else {
       set cell [odb::dbInst_create $block $buffer_master scan_out_driver_$chain]

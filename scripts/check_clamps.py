@@ -19,6 +19,8 @@ PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
 FLOP_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLAMP_NAME = re.compile(r"(^|[./])u_clamp_\w+[./].*\bu_clamp$")
+# the layout's scan stitching adds an AND2 clamp behind each switched chain
+SCAN_CLAMP_NAME = re.compile(r"^scan_out_clamp_\d+$")
 CLAMP_CELLS = {"g_low": ("AND2", "clamp_open"), "g_high": ("OR2", "clamp_hold")}
 CLAMP_DATA_PIN = "A"
 CLAMP_ENABLE_PIN = "B"
@@ -279,7 +281,8 @@ def main():
             for load, _ in loads.get(net, []):
                 if load in switched or load.startswith("port "):
                     continue
-                added = arguments.follow_added and "." not in load and "/" not in load
+                added = arguments.follow_added and "." not in load and "/" not in load \
+                    and not SCAN_CLAMP_NAME.match(load)
                 if cells[load][0] == ASSIGN or added:
                     switched.add(load)
                     pending.append(load)
@@ -287,9 +290,12 @@ def main():
     # clamps and their enables
     clamps = {}
     for name, (master, connections) in cells.items():
-        if not CLAMP_NAME.search(name):
+        if not CLAMP_NAME.search(name) and not SCAN_CLAMP_NAME.match(name):
             continue
-        branch = next((key for key in CLAMP_CELLS if "." + key + "." in name or "/" + key + "." in name), None)
+        if SCAN_CLAMP_NAME.match(name):
+            branch = "g_low"
+        else:
+            branch = next((key for key in CLAMP_CELLS if "." + key + "." in name or "/" + key + "." in name), None)
         if branch is None:
             problems.append("clamp %s is neither a low nor a high clamp" % name)
             continue

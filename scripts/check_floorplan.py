@@ -10,6 +10,7 @@ import sys
 WEST_STRIP_UM = (20.0, 45.0)
 EAST_STRIP_UM = 30.0
 STRIP_TOLERANCE_UM = 1.0
+MACRO_GAP_UM = 1.0
 UTILIZATION_PCT = 63.0
 UTILIZATION_TOLERANCE_PCT = 1.5
 EGRESS_SPAN_UM = 60.0
@@ -309,9 +310,12 @@ def check(design, sizes, settings):
             misses.append("lane %d ingress and assembly SRAMs are not stacked" % lane)
         if desc[2] > ingress[0]:
             misses.append("lane %d descriptor SRAM is not west of its ingress and assembly stack" % lane)
-        touching = ingress[1] if upper else ingress[3]
-        if abs(touching - mid_line) > half_width or abs((desc[1] if upper else desc[3]) - mid_line) > half_width:
-            misses.append("lane %d SRAMs do not stand on the mid-line" % lane)
+        # the upper macros stand up to a micron above the lower ones, for M4 spacing
+        for edge in (ingress[1], desc[1]) if upper else (ingress[3], desc[3]):
+            gap = edge - mid_line
+            if not -half_width <= gap <= (MACRO_GAP_UM * dbu if upper else half_width):
+                misses.append("lane %d SRAMs do not stand on the mid-line" % lane)
+                break
     for tile in range(tiles):
         lower, upper = boxes[(tile, "desc")], boxes[(tile + tiles, "desc")]
         if abs(lower[0] - upper[0]) > half_width:

@@ -23,12 +23,21 @@ foreach corner {slow fast} {
 
 # timing in the functional mode
 with_output_to_variable setup_text { check_setup -verbose }
+# an input that nothing reads shows as an unconstrained endpoint; those are counted apart
 set unconstrained 0
+set unread 0
 foreach line [split $setup_text "\n"] {
-  if {[regexp {^\s+\S+} $line]} {
+  if {![regexp {^\s+(\S+)} $line -> name]} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+      ![llength [[$bterm getNet] getITerms]]} {
+    incr unread
+    puts "final checks: $name is read by nothing"
+  } else {
     incr unconstrained
   }
 }
+dict set results unread_inputs $unread
 set file [open $reports/final_check_setup.rpt w]
 puts $file $setup_text
 close $file
