@@ -119,8 +119,9 @@ address     register          access  domain  reset       fields
 and the ``LANE_STATUS`` bits of a lane that is off read 0, and are ignored when
 written. Any write to a counter clears the whole counter, whatever the data.
 From the 20th ``clk`` cycle after both resets end, every output is defined,
-``m_axis_tdata`` bytes outside ``tkeep``, ``hrdata`` and ``scan_out``
-included.
+``m_axis_tdata`` bytes outside ``tkeep`` and ``hrdata`` included. ``scan_out``
+shows the last flip-flop of each scan chain, which is defined once a chain has
+been shifted.
 
 A lane is writable when it is powered and out of reset, disabled in
 ``LANE_ENABLE``, drained and not under BIST. A write to ``DESC_CMD`` copies the

@@ -84,8 +84,10 @@ module otx_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
-  wire  [31:0]  scan_out;
+  // the bench also runs on netlists, which have no package, so the chain count is repeated here
+  localparam int SCAN_CHAINS = 40;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   otx_top dut (
     .clk(clk),
@@ -700,15 +702,16 @@ module otx_tb;
       fail($sformatf("%0d edges into rst_n, s_axis_tready is %b and m_axis_tvalid is %b", edges_in_reset, s_axis_tready,
                      m_axis_tvalid));
 
-  // every output known once reset has acted
+  // every output known once reset has acted; scan_out is left out because in a netlist with scan it
+  // shows the chains' last flip-flops, which no functional run sets
   bit xcheck = 1'b0;
   longint xcheck_from = 0;
 
   always @(negedge clk)
     if (xcheck && cycle >= xcheck_from && $isunknown({s_axis_tready, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser,
-                                                      m_axis_tvalid, scan_out}))
-      fail($sformatf("an output of the clk domain is unknown: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b, m_axis_tuser %b, m_axis_tkeep %h, m_axis_tdata %h, scan_out %h",
-                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata, scan_out));
+                                                      m_axis_tvalid}))
+      fail($sformatf("an output of the clk domain is unknown: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b, m_axis_tuser %b, m_axis_tkeep %h, m_axis_tdata %h",
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata));
 
   always @(negedge hclk)
     if (xcheck && cycle >= xcheck_from && $isunknown({hreadyout, hresp, hrdata, pwr_sw_req}))
