@@ -6,6 +6,13 @@ NUM_CORES ?= 4
 SYNTH_DIR := build/synth
 FLOW_WORK := $(CURDIR)/build/flow
 
+# every tool that the make includes call
+.PHONY: check-tools
+check-tools:
+	@for command in $(GATESYN) $(LAYPNR) poppy eqcheck; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
 # synthesis
 SYNTH_SOURCES ?= rtl/otx_pkg.sv $(filter-out rtl/otx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_KEPT ?= otx_lane otx_chain_stage
