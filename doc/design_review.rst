@@ -28,7 +28,7 @@ given. The status column says what has been run, at commit a419eef.
        output FIFO is as deep as the measured loop.
      - ``workload`` (order interval), ``backpressure`` (``m_axis_tready`` low
        for 1,000 cycles in the largest message)
-     - ``workload`` passes, 8.4 cycles an order with four lanes; ``backpressure`` passes
+     - ``workload`` passes, 7.2 cycles an order with four lanes; ``backpressure`` passes
    * - R2
      - A select tree between the output FIFO and the pins leaves no room in the
        35% of the period that the east edge allows.
@@ -70,7 +70,7 @@ given. The status column says what has been run, at commit a419eef.
        ``rst_n`` only. ``pwr_sw_req`` leaves through an ``hclk`` synchronizer
        that ``hresetn`` does not clear.
      - ``resets``, ``power``, power-off simulation
-     - ``resets`` and ``power`` pass; power-off simulation not yet run
+     - ``resets`` and ``power`` pass; the power-off simulation of the final netlist (``make gate-power``) passes
    * - R7
      - Power-down clamped a lane whose last message was still leaving under
        back-pressure, and the merge waited for a ``tlast`` that never came.
@@ -87,7 +87,7 @@ given. The status column says what has been run, at commit a419eef.
        edges, and every signal leaving the region passes one.
      - clamp structure check (``scripts/check_clamps.py``), power-off
        simulation
-     - clamp check passes on the synthesized and placed netlists and fails with one clamp removed; power-off simulation not yet run
+     - clamp check passes on the synthesized and final netlists, the scan chains' clamps included, and fails with one clamp removed; the power-off simulation of the final netlist passes and fails with one clamp bypassed
    * - R9
      - A write right after ``hresetn`` rose, a fabric reset in mid-handshake,
        a wait during core reset and broadcasts to powered-off lanes each
@@ -122,7 +122,7 @@ given. The status column says what has been run, at commit a419eef.
      - One pipelined converter per lane takes a value a cycle, so a pair of
        numbers takes two cycles, with at most 12 cycles of latency.
      - ``latency``
-     - ``latency`` passes, 41 cycles at most
+     - ``latency`` passes, 45 cycles at most
    * - R13
      - A group count larger than the message walked past its end into other
        slots and overflowed the assembly ring, which stopped every lane.

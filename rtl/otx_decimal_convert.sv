@@ -15,19 +15,21 @@ module otx_decimal_convert #(
   output logic                  busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
-  // input bits consumed by the end of each stage
+  // Input bits consumed by the end of each stage. The first three bits are
+  // shifted in without a correction, so the first stage takes one bit more.
   function automatic int boundary(input int stage);
     case (stage)
       0: return 0;
-      1: return 9;
-      2: return 17;
-      3: return 25;
-      4: return 33;
-      5: return 41;
-      6: return 49;
-      7: return 57;
+      1: return 8;
+      2: return 15;
+      3: return 22;
+      4: return 29;
+      5: return 36;
+      6: return 43;
+      7: return 50;
+      8: return 57;
       default: return 64;
     endcase
   endfunction

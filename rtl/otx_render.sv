@@ -518,19 +518,25 @@ module otx_render
     end
   end
 
-  // Text buffer. A text holds its entry from acceptance to placement, so a
-  // fifth text in flight stalls the front.
+  // Text buffer. A text holds its entry from acceptance until its pair enters
+  // the placement register, which takes a copy of it; a fifth text in flight
+  // stalls the front.
   text_t                            text_q [TEXT_DEPTH];
   logic [TEXT_DEPTH-1:0]            text_write_q;
   logic [TEXT_DEPTH-1:0]            text_read_q;
   logic [$clog2(TEXT_DEPTH+1)-1:0]  text_count_q;
   logic                             text_pop;
   text_t                            text_head;
+  text_t                            main_text_q;
 
   assign text_full = text_count_q == $bits(text_count_q)'(TEXT_DEPTH);
 
   always_comb begin
-    text_pop = pop && (main_q.y_at_zero || main_q.y_second);
+    if (skid_valid_q) begin
+      text_pop = main_load && (skid_q.y_at_zero || skid_q.y_second);
+    end else begin
+      text_pop = main_load && push && side_out.has_y;
+    end
     text_head = text_q[0];
     for (int i = 1; i < TEXT_DEPTH; i++) begin
       if (text_read_q[i]) begin
@@ -567,6 +573,13 @@ module otx_render
     end
   end
 
+  // text of the pair in placement
+  always_ff @(posedge clk) begin
+    if (text_pop) begin
+      main_text_q <= text_head;
+    end
+  end
+
   // placement
   logic [53:0][7:0] placed;
 
@@ -576,7 +589,7 @@ module otx_render
     .x_tag     (main_q.x_tag),
     .x_taglen  (main_q.x_taglen),
     .negative  (main_q.negative),
-    .text      (text_head),
+    .text      (main_text_q),
     .x_at_zero (main_q.x_at_zero),
     .y_at_zero (main_q.y_at_zero),
     .x_second  (main_q.x_second),

@@ -137,16 +137,19 @@ module tb_render;
     return 1;
   endfunction
 
-  // text buffer model: a text taken in cycle c holds its slot until cycle c + latency
+  // Text buffer model: a text taken in cycle c holds its slot until its pair
+  // enters placement, one cycle before the pair leaves, and the slot takes a
+  // new text from cycle c + latency - 1 on.
   int     text_slots = 4;
   longint latency = 0;
+  longint text_hold = 0;
   longint text_taken[$];
 
   function automatic int slots_busy(input longint now);
     int busy;
     busy = 0;
     foreach (text_taken[k]) begin
-      if (text_taken[k] > now - latency && text_taken[k] < now) begin
+      if (text_taken[k] > now - text_hold && text_taken[k] < now) begin
         busy++;
       end
     end
@@ -217,7 +220,7 @@ module tb_render;
       if (mode == 0 && held > steps) begin
         stalled_transfers++;
       end
-      while (text_taken.size() > 0 && text_taken[0] < cycle - latency) begin
+      while (text_taken.size() > 0 && text_taken[0] < cycle - text_hold) begin
         void'(text_taken.pop_front());
       end
     end
@@ -309,6 +312,7 @@ module tb_render;
       settle();
     end
     latency = cycle - start;
+    text_hold = latency - 1;
     $display("render latency: %0d cycles from acceptance to pair_valid", latency);
     if (pair_len != 7'd9 || pair_data[71:0] != 72'h01_35_34_33_32_31_3d_34_34) begin
       $display("latency probe: wrong pair %h", pair_data[79:0]);
@@ -319,11 +323,14 @@ module tb_render;
   endtask
 
   initial begin
-    string folder;
-    int    total;
+    string  folder;
+    int     total;
+    longint start;
+    longint gapless_cycles;
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = "tests/cases/render";
     end
+    void'($value$plusargs("text_slots=%d", text_slots));
     read_vectors(folder);
     total = transfers.size();
     $display("render: %0d transfers, %0d pairs expected", total, expected.size());
@@ -337,7 +344,9 @@ module tb_render;
     measure_latency();
     repeat (20) settle();
     mode = 0;
+    start = cycle;
     drive(0, total / 3);
+    gapless_cycles = cycle - start;
     mode = 1;
     drive(total / 3, total);
     repeat (200) settle();
@@ -352,6 +361,7 @@ module tb_render;
       failed++;
     end
     $display("render: %0d cycles with a pair held back", held_cycles);
+    $display("render: %0d transfers without gaps in %0d cycles", total / 3, gapless_cycles);
     $display("render: %0d transfers held by a full text buffer", stalled_transfers);
     $display("render: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
