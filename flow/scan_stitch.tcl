@@ -181,8 +181,10 @@ foreach group [$block getGroups] {
   }
 }
 set clamp_enable [lsort -unique $clamp_enable]
-if {[dict get $counts switched] && [llength $clamp_enable] != 1} {
-  utl::error FLW 738 "the region's clamps use [llength $clamp_enable] enable nets, expected one"
+# synthesis may drive the enable over more than one net, all copies of clamp_open; the switched
+# chains take the first, and the clamp check traces each clamp's enable to the register
+if {[dict get $counts switched] && [llength $clamp_enable] < 1} {
+  utl::error FLW 738 "the region's clamps have no enable net"
 }
 if {[dict get $counts switched] && ![llength $columns]} {
   utl::error FLW 739 "no clamp column to place the switched chains' clamps in"
