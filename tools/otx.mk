@@ -119,6 +119,19 @@ flow-ir:
 	  END { if (n != 3) { print "ir: expected three supplies, found " n; exit 1 } exit bad > 0 }' \
 	  $(FLOW_WORK)/reports/ir_$(IR_STAGE).log
 
+# the bump feed points that sign-off reads are a committed copy of the grid step's output
+.PHONY: check-sources check-sources-bad
+SOURCES_FILE ?= signoff/power_sources.toml
+check-sources:
+	grep -v '^#' $(SOURCES_FILE) | cmp - $(FLOW_WORK)/results/asap7/otx_top/base/power_sources.toml \
+	  || (echo "signoff/power_sources.toml differs from the grid step's feed points; copy them again"; exit 1)
+
+# one feed point moved must fail the comparison
+check-sources-bad:
+	mkdir -p build/checks
+	sed '0,/"M9", [0-9]/s/"M9", \([0-9]\)/"M9", 1\1/' signoff/power_sources.toml > build/checks/power_sources_bad.toml
+	! $(MAKE) --no-print-directory -f tools/otx.mk check-sources SOURCES_FILE=build/checks/power_sources_bad.toml
+
 # the routed design's own checks: constraints, macros, supplies, wiring, router violations, slack
 FINAL_CHECKS := $(FLOW_WORK)/reports/final_checks.json
 FINAL_LOG := $(FLOW_WORK)/reports/final_checks.log
