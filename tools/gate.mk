@@ -28,6 +28,19 @@ gate-power-bad: $(GATE_NETLIST) $(GATE_DEF)
 	SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
 	  tests/cases/gate_power_bad/expect_fail.sh $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/power_bad
 
+# the memory test of all SRAMs on the layout netlist, by the bench's bist run alone
+.PHONY: gate-bist
+gate-bist:
+	SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
+	  tests/gate/power/run.sh $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/bist bist +power_checks=0
+
+# the same run with one bit of each SRAM stuck must fail
+.PHONY: gate-bist-bad
+gate-bist-bad:
+	! SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
+	  SRAM_MODELS="tests/unit/lane/fakeram7_64x256_stuck.v tests/unit/lane/fakeram_256x128_stuck.v" \
+	  tests/gate/power/run.sh $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/bist_bad bist +power_checks=0
+
 # every output known from the 20th clk cycle after reset, on the layout netlist with power-off
 gate-xcheck: $(GATE_NETLIST) $(GATE_DEF)
 	SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
