@@ -63,6 +63,8 @@ OWN_CHECKS = \
 	  gate_power "$(MAKE) gate-power $(GATE_INPUTS)" \
 	  gate_power_bad "$(MAKE) gate-power-bad $(GATE_INPUTS)" \
 	  gate_xcheck "$(MAKE) gate-xcheck $(GATE_INPUTS)" \
+	  gate_bist "$(MAKE) gate-bist $(GATE_INPUTS)" \
+	  gate_bist_bad "$(MAKE) gate-bist-bad $(GATE_INPUTS)" \
 	  flow_ir "$(MAKE) -f tools/otx.mk flow-ir" \
 	  sources "$(MAKE) -f tools/otx.mk check-sources" \
 	  sources_bad "$(MAKE) -f tools/otx.mk check-sources-bad"

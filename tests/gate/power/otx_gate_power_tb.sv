@@ -23,6 +23,7 @@ module otx_gate_power_tb;
   int min_outputs_off = 10;
   int min_outputs_upper = 10;
   int min_power_ups = 2;
+  int power_checks = 1;
   int on_sample_cycles = 32;
   string names_file = "";
 
@@ -96,6 +97,7 @@ module otx_gate_power_tb;
     void'($value$plusargs("min_outputs_upper=%d", min_outputs_upper));
     void'($value$plusargs("min_power_ups=%d", min_power_ups));
     void'($value$plusargs("on_sample_cycles=%d", on_sample_cycles));
+    void'($value$plusargs("power_checks=%d", power_checks));
     fd = names_file == "" ? 0 : $fopen(names_file, "r");
     count = 0;
     if (fd == 0)
@@ -175,7 +177,11 @@ module otx_gate_power_tb;
     if (!supply_on && power_downs > 0)
       off_time += $realtime - off_since;
     left_unknown = sample();
-    if (left_unknown != 0) begin
+
+    // a run of another test on the netlist (BIST) keeps the bench's own checks alone
+    if (!power_checks) begin
+      $display("gate: power checks off, the bench's own checks alone");
+    end else if (left_unknown != 0) begin
       int shown;
       shown = 0;
       for (int i = 0; i < ALWAYS_ON_REGISTERS && shown < 10; i++)
@@ -185,12 +191,12 @@ module otx_gate_power_tb;
         end
       fail($sformatf("%0d always-on registers are unknown at the end of the run", left_unknown));
     end
-    if (power_downs == 0 || power_ups < min_power_ups)
+    if (power_checks && (power_downs == 0 || power_ups < min_power_ups))
       fail($sformatf("VDD_SW went off %0d times and on %0d times, at least once and %0d times wanted", power_downs, power_ups,
                      min_power_ups));
-    if (outputs_off < min_outputs_off)
+    if (power_checks && outputs_off < min_outputs_off)
       fail($sformatf("%0d egress messages while VDD_SW was off, fewer than %0d", outputs_off, min_outputs_off));
-    if (outputs_upper < min_outputs_upper)
+    if (power_checks && outputs_upper < min_outputs_upper)
       fail($sformatf("%0d egress messages from the upper lanes alone after a power-up, fewer than %0d", outputs_upper,
                      min_outputs_upper));
     $display("gate: %0d switched cells, %0d switched nets, %0d always-on registers sampled %0d times, %0d turned unknown with VDD_SW on",

@@ -29,7 +29,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # cell models from the Liberty files of synthesis, and the team's models of the clamps, clock gates and SRAMs
-models="sim/models/asap7_cells.v sim/models/fakeram7_64x256.v sim/models/fakeram_256x128.v"
+models="sim/models/asap7_cells.v ${SRAM_MODELS:-sim/models/fakeram7_64x256.v sim/models/fakeram_256x128.v}"
 libraries=""
 for vt in LVT SLVT; do
   for group in AO INVBUF OA SEQ SIMPLE; do
