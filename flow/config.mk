@@ -12,8 +12,13 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE :=
 
-# the platform sets its own list after this file; scan and gating cells come in by the flow's own scripts
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+# the platform sets its own list after this file; scan and gating cells come in by the flow's own scripts.
+# The platform bars every cell under x1 drive; here the delay cells (HB1xp67 to HB4xp67) stay free for
+# hold repair, which needed a buffer on most scan links and took the block over its instance ceiling.
+XP_FAMILIES = A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 AOI321 AOI322 \
+  AOI33 AOI331 AOI332 AOI333 HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 \
+  OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)xp*_ASAP7*) SDF* ICG* \
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # macros, with their typical view at both corners
