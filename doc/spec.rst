@@ -441,3 +441,107 @@ be written again before those lanes are enabled.
 ``pwr_sw_good`` is captured at its pin by an ``hclk`` register and passed into
 ``clk`` by a two-flop synchronizer. ``pwr_sw_req`` leaves through a two-flop
 ``hclk`` synchronizer that ``hresetn`` does not clear.
+
+Floorplan
+---------
+
+The block is a 3:2 outline, wider from west to east, whose core holds the
+synthesized cells at 63% utilization. ``CORE_UTILIZATION`` sizes it, so the die
+follows the netlist: the frozen RTL (run 008) gives a die of 296.27 x 198.86 um
+(58,916 um2). The
+upper half of the core between two strips is the switched region (``VDD_SW``).
+
+=================  ==================================================================
+area               contents
+=================  ==================================================================
+west strip         dispatch and the ingress pins; at least 20 um, widened (to 45 um
+                   at most) until the westernmost column of supply bumps fits in it
+east strip         merge, output FIFO and egress pins; 30 um, so that a column of
+                   supply bumps lands in it
+lower half         lanes 0 to ``LANES/2 - 1``, always-on
+region             lanes ``LANES/2`` and up, their bus, request and chain stages
+clamp columns      2.16 um wide, just outside the region's west and east edges
+=================  ==================================================================
+
+The lanes pair up in ``LANES/2`` tiles across the core, a lower lane below the
+mid-line and an upper lane above it. In each tile the descriptor SRAM stands at
+the west side with its pins east, and the ingress and assembly SRAMs are
+stacked at the east side with their pins west, so that all pins face the
+channel between them. The upper macros are mirrored about the mid-line. Macros
+stand ten M4 tracks (0.48 um) apart across the mid-line and at least three
+tracks apart within a stack, so that their pins and obstructions on M4 keep
+their spacing. The mid-line lies on a row boundary that carries the shared
+``VSS`` rail, and the rows of the upper half stop 0.54 um short of the region's
+edges.
+
+Ingress pins are on M4 over the middle 200 um of the west edge (or all of it
+but 5 um at each end), egress pins on M4 within 55 um of the middle of the
+east edge, and the control, power, clock and test pins on M5 along the south
+edge. Signals are routed on M2 to M7. M8 and M9 carry supplies only.
+
+Supplies
+--------
+
+The chip's bumps are 16 um pads on a 50 um pitch for each rail. Supply columns
+run from the middle of the east strip westwards, with supply rows 25 um off the
+mid-line, and the ``VSS`` bumps sit 25 um off both. A supply bump wholly inside
+the region is ``VDD_SW``, one wholly outside it ``VDD``. The flow writes the
+feed points (the M9 straps of the bump's net under each pad) for sign-off's
+drop analysis.
+
+=====  ===============================  =========  =========================
+layer  straps                           width      pitch
+=====  ===============================  =========  =========================
+M1/M2  rails on the cell rows           0.018 um   0.54 um
+M5     both nets                        0.12 um    5.4 um
+M6     both nets                        0.288 um   5.4 um
+M7     both nets                        0.544 um   12.8 um
+M8     one pair of nets                 2.0 um     12.5 um
+M9     three of a net under each pad,   2.0 um     50 um
+       one more of each in the strips
+=====  ===============================  =========  =========================
+
+The always-on and switched grids stop short of each other. The ``VSS`` straps
+of the two are bridged on M8 and M9 across the gap, so ``VSS`` is one grid.
+Vias from M6 to M7 and from M8 to M9 take cut pitches of 0.078 and 0.114 um,
+which the kit's via spacing rules need. The kit's technology LEF gives M8, M9
+and V8 no resistance, so the flow's own drop analysis takes them from the
+kit's extraction rules.
+
+Clocking
+--------
+
+Each clock has one tree from its south pin, built with LVT buffers (BUFx4 to
+BUFx12) and estimated on M5. The region's branch starts at its own clock gate,
+which is always-on and placed outside the region, and the tree's buffers behind
+it join the switched domain. The SRAM clock pins are held out of the tree
+builder and hung on the leaf net of the register tree whose driver is nearest
+to them, so that the macros are clocked with their registers. Registers on port
+paths must be clocked within 25 ps of the mean arrival of their clock, because
+the port budgets count from it. The flow checks this after the tree and delays
+early ones.
+
+=========================  ==========================================
+margin                     value
+=========================  ==========================================
+``clk`` period             680 ps
+``hclk`` period            1,250 ps
+setup uncertainty          20 ps (``clk``), 35 ps (``hclk``)
+hold uncertainty           8 ps
+on-chip variation          5% on cells and nets, 10% on SRAM cells
+hold margin in repair      10 ps
+=========================  ==========================================
+
+Scan
+----
+
+The flow swaps every register for a scan flip-flop after the floorplan and
+stitches 40 chains by location after the first global placement. Each chain
+keeps to one clock and one supply: the always-on chains come first, then the
+switched ones, and the last chain is the ``hclk`` one. A chain holds at most
+800 flip-flops. Switched chains leave the region through a clamp on the
+always-on side. Clock gates that synthesis inferred open on ``scan_mode``, as
+the instantiated ones do. The flip-flops of the power state machine and of the
+switch request's synchronizer stay off the chains and hold their value while
+``scan_en`` is high, so that shifting leaves the power state and the clamps as
+they are. Before shifting, the region is powered up through the control port.

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row a run of the flow that decided something. WNS and TNS are setup at the
-slow corner with ideal clocks unless the stage says otherwise; hold is at the
-fast corner. Records of the runs are in this folder.
+slow corner with ideal clocks up to detailed placement and with the clock tree
+and extracted wires after it; hold is at the fast corner. Records of the runs
+are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,43 @@ fast corner. Records of the runs are in this folder.
      - not routed
      -
      - 114,357
+   * - 005 clock tree and routing trial (run 004's netlist)
+     - bb89e12 (scripts), 20c2024 (netlist)
+     - GDS
+     - -65.9
+     -
+     - +8.5
+     - 129 edges, all with free tracks
+     - 13
+     -
+     -
+   * - 006 floorplan and grid (run 004's netlist)
+     - bb89e12 (scripts), 20c2024 (netlist)
+     - GDS
+     - -69.9
+     -
+     - +3.3
+     - not recorded
+     - 0
+     -
+     -
+   * - 007 first full pass
+     - bb89e12
+     - GDS
+     - -33.3
+     - -3.13
+     - +5.0
+     - not recorded
+     - 0
+     - 41,092 (routed, 73%)
+     - 156,677
+   * - 008 layout of the frozen RTL
+     - 2e1cfea
+     - GDS
+     - -41.7
+     - -3.74
+     - +10.9
+     - 366 edges, all with free tracks
+     - 0
+     - 41,044 (routed, 72%)
+     - 159,557

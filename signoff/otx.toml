@@ -1,4 +1,4 @@
-include = "signoff/otx.limits.toml"
+include = ["signoff/otx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
