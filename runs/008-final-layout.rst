@@ -94,3 +94,9 @@ constrained and sdc. The project's own checks passed on this layout (``make
 checks`` as it then stood: 25 of 26 steps, ``final_setup`` failing as listed), and so did
 eqcheck of both netlists and the memory test of the final netlist (``make
 gate-bist``, 97 s).
+
+A later sign-off run of the clock, routing and DRC checks alone on this layout
+was stopped after 55 minutes without a verdict, to close the session between runs. CI of
+commit 79f0cc2 rebuilt the layout from scratch at four threads (run 009): its
+flow read -26.4 ps after the ECO stage, with 161,174 instances and no router
+violation, which again shows the spread from one placement to another.

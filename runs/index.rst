@@ -99,3 +99,13 @@ are in this folder.
      - 0
      - 41,044 (routed, 72%)
      - 159,557
+   * - 009 CI of commit 79f0cc2 from a fresh clone, four threads
+     - 79f0cc2
+     - GDS
+     - -26.4
+     - -3.62
+     - +8.5
+     - not recorded
+     - 0
+     -
+     - 161,174
