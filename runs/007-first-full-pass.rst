@@ -56,7 +56,7 @@ misses hold at the fast corner by up to 57 ps.
 Own checks on this layout: the chain check, the routed design's checks
 (constraints read without a warning, macros legal, every supply pin connected,
 every net routed, no router violation), the clamp structure, the SLVT share,
-the four-state runs, the scan shift of all 40 chains, and eqcheck of the
+the four-state runs, the scan shift of all 40 chains, and the equivalence check of the
 synthesized and final netlists against the RTL (equivalent, 67 s and 112 s,
 the final one with ``scan_en`` and ``scan_mode`` at 0). The eight unread AHB
 inputs (``hburst``, ``hprot``, ``htrans[0]``) showed as unconstrained endpoints

@@ -92,7 +92,7 @@ The ``VSS`` drop peaks on the mid-line, where the always-on and switched grids'
 The early run on the placed DEF passed lock, placement, exceptions,
 constrained and sdc. The project's own checks passed on this layout (``make
 checks`` as it then stood: 25 of 26 steps, ``final_setup`` failing as listed), and so did
-eqcheck of both netlists and the memory test of the final netlist (``make
+the equivalence check of both netlists and the memory test of the final netlist (``make
 gate-bist``, 97 s).
 
 A later sign-off run of the clock, routing and DRC checks alone on this layout
