@@ -62,6 +62,28 @@ flow: $(SYNTH_NETLIST)
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(call own_script,$(step)) RUN_LOG_NAME_STEM=$(step) > /dev/null;,\
 	    echo "== $(step)"; $(ORFS) do-$(step);))
 
+# the whole layout reruns only when the content of its inputs changes, not their dates:
+# the synthesized netlist, the flow's scripts and constraints, the stage list, the
+# router's version and the thread count (results repeat exactly at a fixed count)
+FLOW_KEY_FILE := $(FLOW_WORK)/inputs.sha256
+FLOW_KEY_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/* constraints/*.sdc))
+
+.PHONY: flow-key flow-to-gds
+flow-key:
+	@( sha256sum $(FLOW_KEY_INPUTS) | sed 's|  $(CURDIR)/|  |'; \
+	  echo "stages $(FLOW_STAGES)"; echo "own $(FLOW_OWN_SCRIPTS)"; echo "flow $(FLOW_HOME)"; \
+	  echo "threads $(NUM_CORES)"; $(LAYPNR) -version 2>&1 | head -1 ) | sha256sum | cut -c1-64
+
+flow-to-gds: $(SYNTH_NETLIST)
+	@key=$$($(MAKE) --no-print-directory -s -f tools/otx.mk flow-key) && test -n "$$key"; \
+	if [ -f $(FLOW_WORK)/results/asap7/otx_top/base/6_final.gds ] && \
+	   [ "$$(cat $(FLOW_KEY_FILE) 2>/dev/null)" = "$$key" ]; then \
+	  echo "layout up to date: its inputs' content is unchanged (key $$key)"; \
+	else \
+	  rm -f $(FLOW_KEY_FILE); \
+	  $(MAKE) -f tools/otx.mk flow FROM=yosys TO=gds && echo $$key > $(FLOW_KEY_FILE); \
+	fi
+
 flow-floorplan: $(SYNTH_NETLIST)
 	$(MAKE) -f tools/otx.mk flow FROM=$(FROM) TO=2_floorplan.sdc
 
