@@ -36,7 +36,7 @@ place: synth
 
 # the whole layout to GDS, its placed and routed reports, pictures and own checks' inputs
 route: synth
-	$(MAKE) -f tools/otx.mk flow FROM=yosys TO=gds
+	$(MAKE) -f tools/otx.mk flow-to-gds
 	$(MAKE) -f tools/otx.mk flow-report
 	$(MAKE) -f tools/otx.mk flow-final
 	$(MAKE) -f tools/otx.mk flow-picture-final
@@ -82,11 +82,12 @@ ci:
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
 
-# the level from a clean checkout to GDS, every own check, then every check of sign-off
+# the level from a clean checkout to GDS, every own check, then every check of sign-off;
+# RECORD=1 writes the run's main figures to runs/signoff.csv
 signoff:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  route "$(MAKE) route" \
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS) \
-	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4"
+	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record)"

@@ -1,5 +1,7 @@
 include = ["signoff/otx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# 160,000 placed instances: every tool gets twice its usual time
+patience = 2
 
 [vars]
 synth = "build/synth"
