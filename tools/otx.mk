@@ -29,13 +29,16 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(wildcard constraints/*.sdc)
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
-# layout: the ORFS flow on the synthesized netlist, one stage a call, each stage's database kept
+# layout: the ORFS flow on the synthesized netlist, one stage a call, each stage's database kept;
+# the ECO stage repairs by the router's own routed-timing repair (ECO_HOOK= leaves the flow's rounds)
+ECO_HOOK ?= tools/routed_repair.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
-  NUM_CORES=$(NUM_CORES)
+  NUM_CORES=$(NUM_CORES) \
+  $(if $(ECO_HOOK),OTX_ECO_HOOK=$(CURDIR)/$(ECO_HOOK))
 
 FLOW_STAGES := yosys 1_synth \
   2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc \
@@ -72,7 +75,7 @@ FLOW_KEY_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/* constraints/*.sdc))
 flow-key:
 	@( sha256sum $(FLOW_KEY_INPUTS) | sed 's|  $(CURDIR)/|  |'; \
 	  echo "stages $(FLOW_STAGES)"; echo "own $(FLOW_OWN_SCRIPTS)"; echo "flow $(FLOW_HOME)"; \
-	  echo "threads $(NUM_CORES)"; $(LAYPNR) -version 2>&1 | head -1 ) | sha256sum | cut -c1-64
+	  echo "threads $(NUM_CORES)"; $(if $(ECO_HOOK),sha256sum $(ECO_HOOK);) $(LAYPNR) -version 2>&1 | head -1 ) | sha256sum | cut -c1-64
 
 flow-to-gds: $(SYNTH_NETLIST)
 	@key=$$($(MAKE) --no-print-directory -s -f tools/otx.mk flow-key) && test -n "$$key"; \
