@@ -70,8 +70,10 @@ export OTX_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export OTX_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export OTX_CTS_ARGS ?=
 
-# ECO rounds on the routed database
-export OTX_ECO_ROUNDS ?= 3
+# ECO rounds on the routed database; hold there is repaired to a smaller margin than before
+# routing, since repair to the full margin padded about 4,000 endpoints a round that met hold
+export OTX_ECO_ROUNDS ?= 6
+export OTX_ECO_HOLD_MARGIN ?= 3
 
 # routing and final report; the drop analysis is the project's own, fed at the bumps
 export PRE_FINAL_REPORT_TCL = $(OTX_ROOT)/flow/final_supplies.tcl

@@ -27,9 +27,23 @@ set hold [sta::worst_slack_cmd min]
 puts "eco: before, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
 report_tns -digits 1
 
+# a repair hook of the router's own replaces the rounds below where the make include names one
+set rounds 0
+if {[info exists ::env(OTX_ECO_HOOK)] && $::env(OTX_ECO_HOOK) ne ""} {
+  source $::env(OTX_ECO_HOOK)
+  source $::env(OTX_FLOW_DIR)/domains.tcl
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: after the hook, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+  report_tns -digits 1
+  set rounds $::env(OTX_ECO_ROUNDS)
+}
+
 # each round repairs on extracted wires, legalizes, and routes again the nets it touched; rounds
 # stop when nothing fails or a round gains less than a picosecond
-set rounds 0
 while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
   incr rounds
 
@@ -42,7 +56,8 @@ while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing_helper
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(OTX_ECO_HOLD_MARGIN) \
+    -repair_tns 100 -verbose
   legalize
 
   # wires of every net on a new, resized or moved cell are routed again
