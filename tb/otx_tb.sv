@@ -770,9 +770,8 @@ module otx_tb;
   localparam int DO_ACCESS = 0;
   localparam int DO_WAIT_STATE = 1;
   localparam int DO_WAIT_DRAINED = 2;
-  localparam int DO_WAIT_BIST = 3;
-  localparam int DO_DESCRIPTORS = 4;
-  localparam int DO_CORE_READY = 5;
+  localparam int DO_DESCRIPTORS = 3;
+  localparam int DO_CORE_READY = 4;
   localparam int ANSWER_OKAY = 0;
   localparam int ANSWER_ERROR = 1;
   localparam int ANSWER_ANY = 2;
@@ -869,19 +868,6 @@ module otx_tb;
             end
           end while (response != OKAY || (rdata[7:0] & command_mask[7:0]) != command_mask[7:0]);
 
-        DO_WAIT_BIST: begin
-          do begin
-            ahb.access(1'b0, BIST_STATUS, 32'h0, 3'd2, rdata, response);
-            check_answer(ANSWER_OKAY, response, 1'b0, BIST_STATUS, 32'h0, 3'd2);
-            if ($realtime > deadline) begin
-              fail($sformatf("BIST not done on lanes %h (BIST_STATUS %h)", command_mask[7:0], rdata));
-              stop_run();
-            end
-          end while (response != OKAY || (rdata[7:0] & command_mask[7:0]) != command_mask[7:0]);
-          if (rdata[15:8] != 0)
-            fail($sformatf("BIST failed on lanes %h", rdata[15:8]));
-        end
-
         // lanes in mask, or broadcast when mask is 0
         DO_DESCRIPTORS:
           for (int word = 0; word < 256; word++) begin
@@ -969,10 +955,6 @@ module otx_tb;
 
   task automatic wait_drained(input logic [7:0] mask);
     command(DO_WAIT_DRAINED, 1'b0, LANE_STATUS, 32'h0, 3'd2, ANSWER_OKAY, 32'h0, {24'h0, mask});
-  endtask
-
-  task automatic wait_bist(input logic [7:0] mask);
-    command(DO_WAIT_BIST, 1'b0, BIST_STATUS, 32'h0, 3'd2, ANSWER_OKAY, 32'h0, {24'h0, mask});
   endtask
 
   // every word of the case into the lanes in mask, or into every writable lane when mask is 0
@@ -1111,6 +1093,22 @@ module otx_tb;
 
   always @(posedge clk)
     clk_rise = $realtime;
+
+  // clk edges in picoseconds, to count the edges between two requests of the control port
+  longint clk_origin_ps = -1;
+  longint clk_period_ps = 0;
+
+  // $realtime goes through a variable, because Verilator rounds it to whole nanoseconds inside the cast
+  always @(posedge clk) begin
+    realtime rise;
+    longint now;
+    rise = $realtime;
+    now = longint'(rise * 1000.0 + 0.5);
+    if (clk_origin_ps >= 0 && clk_period_ps == 0)
+      clk_period_ps = now - clk_origin_ps;
+    if (clk_origin_ps < 0)
+      clk_origin_ps = now;
+  end
 
   // rst_n is asynchronous, but kept clear of the edges of clk so that the cycle it is seen in is known
   task automatic core_reset(input int extra = 0);
@@ -1720,6 +1718,118 @@ module otx_tb;
     $display("fault: %0d aborted egress messages, %0d messages lost with the upper lanes", outputs_aborted, expected_skipped);
   endtask
 
+  // BIST timing
+  // A read of BIST_STATUS sees the lanes in the clk cycle that its request reaches, and a write of BIST_CTRL starts
+  // them the same number of edges after its request, so the difference of the two request edges is the cycle of the
+  // test that the read sees. The request rises one hclk after the address phase when the port has been quiet.
+  localparam int BIST_ROUNDS = 3;
+  localparam int BIST_QUIET_HCLK = 4;
+
+  int bist_groups = 0;
+  logic [7:0] bist_group [8];
+  longint bist_start_edge [8];
+  logic [7:0] bist_started = '0;
+  longint bist_low = -1;
+  longint bist_high = -1;
+  bit bist_covered = 1'b0;
+
+  function automatic longint request_edge(input realtime address_time);
+    longint at;
+    at = longint'((address_time + hclk_period) * 1000.0 + 0.5);
+    return (at - clk_origin_ps) / clk_period_ps;
+  endfunction
+
+  // lanes started by one write finish in the same cycle, and every lane takes as long as the others
+  function automatic void bist_sample(input logic [31:0] value, input longint request);
+    if (value[15:8] != 8'h0)
+      fail($sformatf("BIST failed on lanes %h", value[15:8]));
+    for (int g = 0; g < bist_groups; g++) begin
+      logic [7:0] seen;
+      longint offset;
+      seen = value[7:0] & bist_group[g];
+      offset = request - bist_start_edge[g];
+      if (seen != 8'h0 && seen != bist_group[g])
+        fail($sformatf("BIST of lanes %h, started by one write, shows lanes %h done %0d cycles in", bist_group[g], seen,
+                       offset));
+      else if (seen != 8'h0) begin
+        if (bist_high < 0 || offset < bist_high)
+          bist_high = offset;
+      end else if (offset > bist_low)
+        bist_low = offset;
+    end
+    if (bist_high >= 0 && bist_low >= bist_high + 2)
+      fail($sformatf("BIST length differs between lanes: one was done %0d cycles in, another not %0d cycles in", bist_high,
+                     bist_low));
+  endfunction
+
+  task automatic bist_quiet();
+    while ($realtime < ahb.done_time + BIST_QUIET_HCLK * hclk_period)
+      after_rising_hclk();
+  endtask
+
+  // lanes of the round that have not started yet keep their done bits
+  task automatic bist_start_group(input logic [7:0] tested, input logic [7:0] kept);
+    bist_quiet();
+    write_reg(BIST_CTRL, {24'h0, tested});
+    bist_group[bist_groups] = tested;
+    bist_start_edge[bist_groups] = request_edge(ahb.address_time);
+    bist_groups++;
+    bist_started |= tested;
+    check_reg(BIST_STATUS, {16'h0, kept & ~bist_started}, 32'hFFFF);
+    check_reg(LANE_STATUS, {8'h0, bist_started, 16'h0}, {8'h0, all_lanes, 16'h0});
+  endtask
+
+  // the earliest quiet address phase whose read sees group g at least target cycles into its test
+  function automatic realtime bist_aim(input int g, input longint target);
+    realtime at;
+    at = ahb.last_rise + hclk_period;
+    while (at < ahb.done_time + BIST_QUIET_HCLK * hclk_period || request_edge(at) - bist_start_edge[g] < target)
+      at += hclk_period;
+    return at;
+  endfunction
+
+  // Groups finish in the order they started, and each aimed read halves the range of the length. Once the length is
+  // known to two cycles, the read for a group of lanes goes to the last cycles of its test instead, where a lane that
+  // finishes early shows against the rest of the group.
+  task automatic bist_wait_groups();
+    int finished;
+    longint limit;
+    finished = 0;
+    limit = cycle + 20000;
+    while (finished < bist_groups) begin
+      logic [31:0] value;
+      longint target;
+      longint offset;
+      bit shared;
+      shared = $countones(bist_group[finished]) > 1;
+      target = -1;
+      if (bist_high >= 0 && shared)
+        target = bist_high - bist_low <= 2 ? bist_high - 2 : (bist_low + bist_high + 1) / 2;
+      else if (bist_high >= 0 && bist_high - bist_low > 1)
+        target = (bist_low + bist_high + 1) / 2;
+      // while the aim is far off, polls fill the wait
+      if (target >= 0) begin
+        realtime at;
+        at = bist_aim(finished, target);
+        if (at < $realtime + 16 * hclk_period)
+          while ($realtime < at - 0.95 * hclk_period)
+            after_rising_hclk();
+      end
+
+      read_reg(BIST_STATUS, value);
+      offset = request_edge(ahb.address_time) - bist_start_edge[finished];
+      bist_sample(value, request_edge(ahb.address_time));
+      if (shared && bist_high >= 0 && offset <= bist_low && offset >= bist_high - 2)
+        bist_covered = 1'b1;
+      while (finished < bist_groups && (value[7:0] & bist_group[finished]) == bist_group[finished])
+        finished++;
+      if (cycle > limit) begin
+        fail($sformatf("BIST not done on lanes %h (BIST_STATUS %h)", all_lanes, value));
+        stop_run();
+      end
+    end
+  endtask
+
   task automatic run_bist();
     bring_up("mixed");
     source_gap = 10;
@@ -1735,19 +1845,23 @@ module otx_tb;
 
     enable(8'h0);
     wait_drained(all_lanes);
-    for (int round = 0; round < 2; round++) begin
-      logic [7:0] tested;
-      tested = round == 0 ? all_lanes : lower_lanes;
-      write_reg(BIST_CTRL, {24'h0, tested});
-      check_reg(BIST_STATUS, {16'h0, 8'h0, round == 0 ? 8'h0 : upper_lanes}, 32'hFFFF);
-      check_reg(LANE_STATUS, {8'h0, tested, 16'h0}, {8'h0, all_lanes, 16'h0});
+    // a third round only if the last cycles of the lower lanes have not been read yet
+    for (int round = 0; round < 2 || (round < BIST_ROUNDS && !bist_covered); round++) begin
+      progress($sformatf("BIST round %0d: upper lanes one at a time, then the lower lanes together", round));
+      bist_groups = 0;
+      bist_started = 8'h0;
+      for (int lane = lanes / 2; lane < lanes; lane++)
+        bist_start_group(8'h1 << lane, round == 0 ? 8'h0 : all_lanes);
+      bist_start_group(lower_lanes, round == 0 ? 8'h0 : all_lanes);
       expect_error(1'b1, DESC_CMD, 32'h0000_0100);
       expect_error(1'b1, BIST_CTRL, 32'h1);
-      if (round == 0)
-        expect_error(1'b1, DESC_CMD, 32'h0001_0000);
-      wait_bist(all_lanes);
+      expect_error(1'b1, DESC_CMD, 32'h0001_0000);
+      bist_wait_groups();
       check_reg(LANE_STATUS, 32'h0, {8'h0, all_lanes, 16'h0});
     end
+    $display("bist: done %0d cycles in, not done %0d cycles in", bist_high, bist_low);
+    if (!bist_covered)
+      note("no read of BIST_STATUS fell in the last two cycles of the lower lanes' test");
 
     write_descriptors();
     enable(all_lanes);
@@ -1932,6 +2046,29 @@ module otx_tb;
     wait_drained(8'h01);
     write_reg(DESC_CMD, {16'h0, 8'h01, 8'(word)});
     check_reg(DESC_CMD, 32'h0);
+
+    // six orders a lane leave every lane holding some once the output FIFO is full
+    progress("every lane holding messages reads not drained and takes no broadcast");
+    enable(all_lanes);
+    sink_hold = 1'b1;
+    begin
+      int queued;
+      queued = 0;
+      for (int i = 0; i < message_count && queued < 6 * lanes; i++)
+        if (expect_length[i] != 0) begin
+          queue_messages(i, 1);
+          queued++;
+        end
+    end
+    while (source_busy())
+      @(posedge clk);
+    enable(8'h0);
+    repeat (20) @(posedge clk);
+    check_reg(LANE_STATUS, {16'h0, all_lanes, 8'h0}, {16'h0, all_lanes, all_lanes});
+    expect_error(1'b1, DESC_CMD, {16'h1, 8'h0, 8'(word)});
+    sink_hold = 1'b0;
+    wait_done();
+    wait_drained(all_lanes);
 
     progress("counters over the whole case");
     enable(all_lanes);

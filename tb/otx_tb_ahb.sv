@@ -84,6 +84,12 @@ module otx_tb_ahb (
     hwrite = 1'b0;
   endtask
 
+  // a master in reset drops its transfer and its data, so a slave must have taken hwdata in the data phase
+  always @(negedge hresetn) begin
+    go_idle();
+    hwdata = '0;
+  end
+
   task automatic lock();
     while (busy)
       @(posedge hclk);
