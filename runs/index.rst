@@ -109,3 +109,23 @@ are in this folder.
      - 0
      -
      - 161,174
+   * - 010 layout of the committed flow, six threads
+     - 476d62f
+     - GDS
+     - -26.4
+     - -3.62
+     - +8.5
+     - not recorded
+     - 0
+     -
+     -
+   * - 011 routed repair in the ECO stage
+     - 61f639e
+     - GDS
+     - -1.6
+     - -0.002
+     - +6.9
+     - not recorded
+     - 0
+     - 41,373 (routed, 72.7%)
+     - 154,745
