@@ -29,10 +29,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: 3:2 outline, wider east to west
-export CORE_UTILIZATION = 63
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2
+# floorplan: the 3:2 outline frozen with the RTL (63% utilization of the frozen netlist), given
+# directly so that a netlist change cannot move the die
+export DIE_AREA = 0 0 296.27 198.856
+export CORE_AREA = 2.052 2.16 294.246 196.83
 export FOOTPRINT_TCL = $(OTX_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(OTX_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OTX_ROOT)/flow/scan_stitch.tcl

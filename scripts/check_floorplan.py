@@ -12,6 +12,8 @@ EAST_STRIP_UM = 30.0
 STRIP_TOLERANCE_UM = 1.0
 MACRO_GAP_UM = 1.0
 UTILIZATION_PCT = 63.0
+DIE_UM = (0.0, 0.0, 296.27, 198.856)
+CORE_UM = (2.052, 2.16, 294.246, 196.83)
 UTILIZATION_TOLERANCE_PCT = 1.5
 EGRESS_SPAN_UM = 60.0
 SHORT_ROW_UM = 14.0
@@ -199,16 +201,27 @@ def check(design, sizes, settings):
         return value / dbu
 
     # settings
-    expected = {"PLATFORM": "asap7", "DESIGN_NAME": "otx_top", "CORE_UTILIZATION": "63",
+    expected = {"PLATFORM": "asap7", "DESIGN_NAME": "otx_top",
                 "MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
     for key, value in expected.items():
         if settings.get(key) != value:
             misses.append("setting %s is %r, not %s" % (key, settings.get(key), value))
-    try:
-        if abs(float(settings.get("CORE_ASPECT_RATIO", "0")) - 2.0 / 3.0) > 0.001:
-            misses.append("setting CORE_ASPECT_RATIO is %s, not 2/3" % settings.get("CORE_ASPECT_RATIO"))
-    except ValueError:
-        misses.append("setting CORE_ASPECT_RATIO is not a number")
+    for key, frozen in (("DIE_AREA", DIE_UM), ("CORE_AREA", CORE_UM)):
+        try:
+            given = tuple(float(word) for word in settings.get(key, "").split())
+        except ValueError:
+            given = ()
+        if len(given) != 4 or any(abs(a - b) > 0.0005 for a, b in zip(given, frozen)):
+            misses.append("setting %s is %r, not the frozen %s" % (key, settings.get(key),
+                                                                 " ".join("%g" % v for v in frozen)))
+
+    # the outline frozen with the RTL
+    die = tuple(um(value) for value in design["die"])
+    notes.append("die %.3f x %.3f um, %.1f um2" % (die[2] - die[0], die[3] - die[1],
+                                                   (die[2] - die[0]) * (die[3] - die[1])))
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, DIE_UM)):
+        misses.append("die is (%s) um, not the frozen (%s) um" % (
+            ", ".join("%g" % v for v in die), ", ".join("%g" % v for v in DIE_UM)))
 
     for name, component in design["components"].items():
         if component["master"] not in sizes:
@@ -236,6 +249,10 @@ def check(design, sizes, settings):
     notes.append("core %.1f x %.1f um, width:height %.3f" % (core_width, core_height, ratio))
     if abs(ratio - 1.5) > 0.015:
         misses.append("core outline is %.3f:1, not 3:2" % ratio)
+    rows_um = tuple(um(value) for value in core)
+    if any(abs(a - b) > 0.0005 for a, b in zip(rows_um, CORE_UM)):
+        misses.append("rows span (%s) um, not the frozen core (%s) um" % (
+            ", ".join("%g" % v for v in rows_um), ", ".join("%g" % v for v in CORE_UM)))
 
     macros = {}
     cells = {}

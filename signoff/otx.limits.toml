@@ -91,3 +91,8 @@ max = 48.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 48.0
+
+# outline fixed at RTL freeze: a 3:2 core at 63% utilization of the frozen netlist, 296.27 x 198.86 um
+[[goal]]
+figure = "die_area_um2"
+max = 58916.0

@@ -1,7 +1,7 @@
 export PLATFORM = asap7
 export DESIGN_NAME = otx_top
-export CORE_UTILIZATION = 63
-export CORE_ASPECT_RATIO = 0.6667
+export DIE_AREA = 0 0 300 200
+export CORE_AREA = 2.052 2.16 294.246 196.83
 export MACRO_ROWS_HALO_X = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
