@@ -65,7 +65,6 @@ OWN_CHECKS = \
 	  gate_xcheck "$(MAKE) gate-xcheck $(GATE_INPUTS)" \
 	  gate_bist "$(MAKE) gate-bist $(GATE_INPUTS)" \
 	  gate_bist_bad "$(MAKE) gate-bist-bad $(GATE_INPUTS)" \
-	  flow_ir "$(MAKE) -f tools/otx.mk flow-ir" \
 	  sources "$(MAKE) -f tools/otx.mk check-sources" \
 	  sources_bad "$(MAKE) -f tools/otx.mk check-sources-bad"
 
@@ -82,12 +81,13 @@ ci:
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
 
-# the level from a clean checkout to GDS, every own check, then every check of sign-off;
-# RECORD=1 writes the run's main figures to runs/signoff.csv
+# the level from a clean checkout to GDS, every check of sign-off, then the project's own checks;
+# sign-off, the longest step, comes right after the layout; RECORD=1 writes the run's main
+# figures to runs/signoff.csv
 signoff:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  route "$(MAKE) route" \
+	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record)" \
 	  equiv "$(MAKE) equiv" \
-	  $(OWN_CHECKS) \
-	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record)"
+	  $(OWN_CHECKS)

@@ -445,11 +445,20 @@ be written again before those lanes are enabled.
 Floorplan
 ---------
 
-The block is a 3:2 outline, wider from west to east, whose core holds the
-synthesized cells at 63% utilization. ``CORE_UTILIZATION`` sizes it, so the die
-follows the netlist: the frozen RTL (run 008) gives a die of 296.27 x 198.86 um
-(58,916 um2). The
-upper half of the core between two strips is the switched region (``VDD_SW``).
+The block is a 3:2 outline, wider from west to east, whose core held the
+synthesized cells of the frozen RTL at 63% utilization. The outline was fixed
+at RTL freeze, and the flow gets it directly (``DIE_AREA`` and ``CORE_AREA``),
+so that a netlist change can no longer move it.
+
+=====  ======================================  ==========
+area   corners (um)                            size (um2)
+=====  ======================================  ==========
+die    (0, 0) to (296.270, 198.856)            58,915
+core   (2.052, 2.160) to (294.246, 196.830)    56,881
+=====  ======================================  ==========
+
+The upper half of the core between two strips is the switched region
+(``VDD_SW``).
 
 =================  ==================================================================
 area               contents
@@ -489,37 +498,77 @@ the region is ``VDD_SW``, one wholly outside it ``VDD``. The flow writes the
 feed points (the M9 straps of the bump's net under each pad) for sign-off's
 drop analysis.
 
-=====  ===============================  =========  =========================
-layer  straps                           width      pitch
-=====  ===============================  =========  =========================
-M1/M2  rails on the cell rows           0.018 um   0.54 um
-M5     both nets                        0.12 um    5.4 um
-M6     both nets                        0.288 um   5.4 um
-M7     both nets                        0.544 um   12.8 um
-M8     one pair of nets                 2.0 um     12.5 um
-M9     three of a net under each pad,   2.0 um     50 um
-       one more of each in the strips
-=====  ===============================  =========  =========================
+=====  ===================================  =========  ==========================
+layer  straps                               width      pitch
+=====  ===================================  =========  ==========================
+M1/M2  rails on the cell rows               0.018 um   0.54 um
+M5     both nets                            0.12 um    5.4 um
+M6     both nets                            0.288 um   5.4 um
+M7     both nets                            0.544 um   12.8 um
+M8     both nets, alternating               2.0 um     6.25 um a net
+M9     five of a net under each pad, one    2.0 um     4 um within a pad column,
+       more of each in the strips                      50 um between columns
+=====  ===================================  =========  ==========================
 
-The always-on and switched grids stop short of each other. The ``VSS`` straps
-of the two are bridged on M8 and M9 across the gap, so ``VSS`` is one grid.
-Vias from M6 to M7 and from M8 to M9 take cut pitches of 0.078 and 0.114 um,
-which the kit's via spacing rules need. The kit's technology LEF gives M8, M9
-and V8 no resistance, so the flow's own drop analysis takes them from the
-kit's extraction rules.
+M8 and M9 carry most of the drop, because sign-off takes 0.4 ohm a square on
+both and every strap is 2 um wide at most (the kit's widest). M8 is filled to
+64% with straps, and M9 takes five straps under each 16 um pad, so that the
+whole pad feeds the grid and a column carries its current down the core in
+parallel. The grid builder drops a strap that comes within a few microns of an
+earlier call's strap, so each pad column is one call. The always-on and
+switched grids stop short of each other. The ``VSS`` straps of the two are
+bridged on M8 and M9 across the gap, so ``VSS`` is one grid. Vias from M6 to
+M7 and from M8 to M9 take cut pitches of 0.078 and 0.114 um, which the kit's
+via spacing rules need. The kit's technology LEF gives M8, M9 and V8 no
+resistance, so the flow's own drop analysis takes them from the kit's
+extraction rules. That analysis is a report only: sign-off's ``ir`` check
+judges the drop, fed at the bumps' feed points.
 
 Clocking
 --------
 
-Each clock has one tree from its south pin, built with LVT buffers (BUFx4 to
-BUFx12) and estimated on M5. The region's branch starts at its own clock gate,
-which is always-on and placed outside the region, and the tree's buffers behind
-it join the switched domain. The SRAM clock pins are held out of the tree
-builder and hung on the leaf net of the register tree whose driver is nearest
-to them, so that the macros are clocked with their registers. Registers on port
-paths must be clocked within 25 ps of the mean arrival of their clock, because
-the port budgets count from it. The flow checks this after the tree and delays
-early ones.
+``clk`` and ``hclk`` enter at the middle of the south edge. Each has one tree,
+built by the tree builder from its pin with LVT buffers (BUFx8 and BUFx12, a
+BUFx12 at the root) and estimated on M5. The distribution from the pin reaches
+the lane tiles, the strips and the region's clock gate through eight to eleven
+levels. The region's branch starts at ``u_region_clock_gate``, which is
+always-on and placed below the mid-line. The region is taken down while the
+tree is built and set up again after, because the tree builder keeps new cells
+out of a region: in run 011 the region's buffers piled up along its edges and
+drove wires of 30 to 70 um to their registers, which broke the clock pin slew
+bar and made the worst drop spots of ``VDD_SW`` and ``VSS``. The buffers behind
+the region's gate join the switched domain.
+
+=============================  =========================================================
+target                         value
+=============================  =========================================================
+clock pin slew, sign-off       60 ps at the typical corner
+slew aim of the tree           60 ps at the slow corner, where the kit's buffers switch
+                               1.5 times slower than at the typical one, so about 40 ps
+                               at the typical corner and a third of the bar left for the
+                               routed wires
+clock pin slew kept by repair  80 ps at the slow corner (about 53 ps typical)
+leaf                           at most 20 sinks within 30 um, about 10 fF of pins and
+                               6 fF of wire, which a BUFx8 drives in 30 ps at the slow
+                               corner
+clock gates                    every gate drives one buffer of its own tree; the clock
+                               script stops if a gate drives more than a leaf's sinks
+=============================  =========================================================
+
+The SRAM clock pins are held out of the tree builder and hung on the leaf net
+of the register tree whose driver is nearest to them, so that the macros are
+clocked with their registers. Their read data goes to registers of the same
+lane, and their address and write data come from them, so an arrival with the
+registers leaves the read paths the whole cycle less the macro's own access
+time.
+
+Registers on port paths must be clocked within 30 ps of the mean arrival of
+their clock, because the port budgets count from the register nearest to it.
+With the region off (``upper_off``) the mean counts the always-on registers
+alone, so each mode has its own. The clock script delays a port register that
+is more than 10 ps earlier than the later of the two means, after the tree on
+estimated wires and again after routing on extracted ones, and reports one that
+is more than 30 ps later than the earlier mean.
 
 =========================  ==========================================
 margin                     value
@@ -529,7 +578,7 @@ margin                     value
 setup uncertainty          20 ps (``clk``), 35 ps (``hclk``)
 hold uncertainty           8 ps
 on-chip variation          5% on cells and nets, 10% on SRAM cells
-hold margin in repair      10 ps
+hold margin in repair      3 ps, after the tree and on the routed design
 =========================  ==========================================
 
 Scan

@@ -56,7 +56,7 @@ export PRE_DETAIL_PLACE_TCL = $(OTX_ROOT)/flow/domains.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export OTX_FLOW_DIR = $(OTX_ROOT)/flow
 export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
@@ -65,15 +65,24 @@ export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
 # scan_en by case analysis
 export OTX_SCAN_EN_FREE = 1
 
-# clock tree: the project's own script, LVT buffers
+# clock tree: the project's own script, LVT buffers; leaves of at most 20 sinks within 30 um, and a
+# slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking)
 export OTX_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export OTX_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export OTX_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export OTX_CTS_SLEW = 60
+export OTX_CLOCK_SLEW_LIMIT = 80
+export OTX_CTS_LEAF_SINKS = 20
+export OTX_CTS_LEAF_SPAN = 30
 export OTX_CTS_ARGS ?=
 
-# ECO rounds on the routed database; hold there is repaired to a smaller margin than before
-# routing, since repair to the full margin padded about 4,000 endpoints a round that met hold
+# ECO rounds on the routed database; hold is repaired to 3 ps over the 8 ps uncertainty here and
+# before routing, since a 10 ps margin padded thousands of endpoints that met hold (run 011)
 export OTX_ECO_ROUNDS ?= 6
 export OTX_ECO_HOLD_MARGIN ?= 3
+
+# port registers stand within this many ps of the mean clock arrival, after the tree and again on
+# the routed and extracted design
+export OTX_PORT_CLOCK_TOLERANCE = 10
 
 # routing and final report; the drop analysis is the project's own, fed at the bumps
 export PRE_FINAL_REPORT_TCL = $(OTX_ROOT)/flow/final_supplies.tcl

@@ -22,8 +22,22 @@ puts "cts: [dict size $sram_clocks] SRAM clock pins held back"
 # clock wires are estimated on M5, where the router puts them
 set_wire_rc -clock -layer M5
 
+# slew aim on the clock pins at the slow corner: the 60 ps bar holds at the typical corner, where
+# the kit's buffers switch 1.5 times faster, so 60 ps here leaves about a third for routed wires
+set_max_transition $::env(OTX_CTS_SLEW) -clock_path [all_clocks]
+
+# the tree builder keeps new cells out of a region, so the region's tree buffers piled up along
+# its edges and drove long wires (run 011); the region is taken down while the tree is built, so
+# that they stand among the registers they clock, and set up again with its group after
+set region [$block findRegion VDD_SW]
+set region_box [lindex [$region getBoundaries] 0]
+set region_corners [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+set switched_group [$block findGroup VDD_SW]
+odb::dbRegion_destroy $region
+
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(OTX_CTS_LEAF_SINKS) -sink_clustering_max_diameter $::env(OTX_CTS_LEAF_SPAN) \
   -root_buf $::env(OTX_CTS_ROOT_BUFFER) -buf_list $::env(OTX_CTS_BUFFERS) {*}$::env(OTX_CTS_ARGS)
 
 # new cells join the switched domain where they belong before each legalization
@@ -31,7 +45,32 @@ proc legalize {} {
   source $::env(OTX_FLOW_DIR)/domains.tcl
   detailed_placement
 }
-legalize
+set region [odb::dbRegion_create $block VDD_SW]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$region_corners
+$region addGroup $switched_group
+source $::env(OTX_FLOW_DIR)/domains.tcl
+detailed_placement
+
+# from here on repairs keep every clock pin under the bar with a smaller margin, so that they do
+# not spend their rounds on edges that pass at the typical corner
+set_max_transition $::env(OTX_CLOCK_SLEW_LIMIT) -clock_path [all_clocks]
+
+# every clock gate drives at most a leaf's worth of sinks itself, and a tree beyond that
+set gates 0
+set widest 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set widest [expr {max($widest, $sinks)}]
+  incr gates
+  if {$sinks > $::env(OTX_CTS_LEAF_SINKS)} {
+    utl::error FLW 742 "[$inst getName] drives $sinks clock pins itself, over the leaf's $::env(OTX_CTS_LEAF_SINKS)"
+  }
+}
+puts "cts: $gates clock gates, at most $widest pins on a gate's own net"
 
 # each SRAM hangs on the leaf net of its own tree whose driver is nearest to its clock pin
 proc tree_leaves {root_name} {

@@ -42,27 +42,18 @@ if {[info exists ::env(OTX_ECO_HOOK)] && $::env(OTX_ECO_HOOK) ne ""} {
   set rounds $::env(OTX_ECO_ROUNDS)
 }
 
-# each round repairs on extracted wires, legalizes, and routes again the nets it touched; rounds
-# stop when nothing fails or a round gains less than a picosecond
-while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
-  incr rounds
-
-  # where every cell stood, to find what the repair touched
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getOrigin]]
+# cells that are new, resized or moved since a snapshot have every net on them routed again
+proc snapshot {} {
+  set where {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set where [$inst getName] [list [$inst getMaster] {*}[$inst getOrigin]]
   }
+  return $where
+}
 
-  remove_fillers
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(OTX_ECO_HOLD_MARGIN) \
-    -repair_tns 100 -verbose
-  legalize
-
-  # wires of every net on a new, resized or moved cell are routed again
+proc unroute_changed {before} {
   set touched {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getOrigin]]} continue
     foreach iterm [$inst getITerms] {
@@ -77,7 +68,55 @@ while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: round $rounds, [dict size $touched] nets routed again"
+  return [dict size $touched]
+}
+
+# port registers at the mean arrival once more, now on extracted wires: the placement estimate
+# after the tree left the egress output register 41 ps early on the routed design (run 011); each
+# round adds at most one delay buffer to a register's clock, so a few rounds are allowed
+set ::port_clock_refresh extract
+set ::port_clock_tolerance $::env(OTX_PORT_CLOCK_TOLERANCE)
+set ::port_clock_rounds 1
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  source $::env(OTX_FLOW_DIR)/port_clocks.tcl
+  legalize
+  set nets [unroute_changed $before]
+  global_route -end_incremental
+  if {$nets} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco: port clocks pass $pass, $nets nets routed again"
+  if {!$nets} break
+}
+extract
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "eco: after the port clocks, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+if {$setup < 0 || $hold < 0} {
+  set rounds [expr {min($rounds, $::env(OTX_ECO_ROUNDS) - 2)}]
+}
+
+# each round repairs on extracted wires, legalizes, and routes again the nets it touched; rounds
+# stop when nothing fails or a round gains less than a picosecond
+while {($setup < 0 || $hold < 0) && $rounds < $::env(OTX_ECO_ROUNDS)} {
+  incr rounds
+
+  set before [snapshot]
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(OTX_ECO_HOLD_MARGIN) \
+    -repair_tns 100 -verbose
+  legalize
+
+  set nets [unroute_changed $before]
+  puts "eco: round $rounds, $nets nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)

@@ -67,9 +67,10 @@ set mid_y [expr {[$region_box yMin] / double($dbu)}]
 set supply_x [expr {($core_x1 + [$region_box xMax] / double($dbu)) / 2}]
 set supply_y [expr {$mid_y + $bump_pitch / 2}]
 
-# straps of M9: three of a net under each pad, so that the whole pad feeds the grid
+# straps of M9: five of a net under each 16 um pad, so that the whole pad feeds the grid
 set top_width 2.0
-set pad_straps {-5.0 0.0 5.0}
+set pad_straps 5
+set m9_pitch 4.0
 set m8_width 2.0
 
 proc phase {position origin pitch} {
@@ -77,9 +78,9 @@ proc phase {position origin pitch} {
   expr {$value < 0 ? $value + $pitch : $value}
 }
 
-proc add_grid {grid power origin_x origin_y} {
+proc add_grid {grid power origin_x origin_y grid_width} {
   upvar supply_x supply_x supply_y supply_y bump_pitch bump_pitch top_width top_width pad_straps pad_straps \
-    m8_width m8_width
+    m8_width m8_width m9_pitch m9_pitch
 
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -89,15 +90,17 @@ proc add_grid {grid power origin_x origin_y} {
 
   # M8 carries no signals, so its straps are wide and even, a pair every eighth of the bump pitch;
   # M9 straps sit under the pads alone
-  set offset_y [phase $supply_y $origin_y [expr {$bump_pitch / 4}]]
-  add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$bump_pitch / 8 - $m8_width}] \
-    -pitch [expr {$bump_pitch / 4}] -offset $offset_y -starts_with POWER
-  # each net's columns on their own, so that a grid whose edge falls between a supply and a VSS
-  # column still gets the column inside it
-  foreach shift $pad_straps {
-    foreach {net position} [list $power [expr {$supply_x + $shift}] VSS [expr {$supply_x + $bump_pitch / 2 + $shift}]] {
-      add_pdn_stripe -grid $grid -layer M9 -width $top_width -pitch $bump_pitch \
-        -offset [phase $position $origin_x $bump_pitch] -nets $net
+  add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$bump_pitch / 16 - $m8_width}] \
+    -pitch [expr {$bump_pitch / 8}] -offset [phase $supply_y $origin_y [expr {$bump_pitch / 8}]] -starts_with POWER
+  # M9 straps in groups under each pad column, one group a call, since straps of later calls that
+  # come within a few microns of earlier ones are dropped
+  set group_span [expr {($pad_straps - 1) * $m9_pitch}]
+  for {set column -10} {$column <= 10} {incr column} {
+    foreach {net shift} [list $power 0.0 VSS 0.5] {
+      set start [expr {$supply_x + ($column + $shift) * $bump_pitch - $group_span / 2 - $origin_x}]
+      if {$start < $top_width / 2 || $start + $group_span + $top_width / 2 > $grid_width} continue
+      add_pdn_stripe -grid $grid -layer M9 -width $top_width -spacing [expr {$m9_pitch - $top_width}] \
+        -pitch $m9_pitch -offset $start -number_of_straps $pad_straps -nets $net
     }
   }
 
@@ -113,18 +116,19 @@ proc add_grid {grid power origin_x origin_y} {
 
 # always-on grid
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
-add_grid core_grid VDD $core_x0 $core_y0
+add_grid core_grid VDD $core_x0 $core_y0 [expr {$core_x1 - $core_x0}]
 
 # the bump columns leave the west strip without VDD on M9 and the east strip without VSS, so their
 # upper halves hung on the rails (97% drop); extra M9 straps run down both strips
-foreach {net center} [list VDD [expr {$core_x0 + 5.0}] VSS [expr {$core_x0 + 9.5}] VSS [expr {$core_x1 - 4.5}]] {
+foreach {net center} [list VDD [expr {$core_x0 + 5.0}] VSS [expr {$core_x0 + 9.5}] VSS [expr {$core_x1 - 3.0}]] {
   add_pdn_stripe -grid core_grid -layer M9 -width $top_width -pitch $bump_pitch -offset [expr {$center - $core_x0}] \
     -number_of_straps 1 -nets $net
 }
 
 # switched grid over the region
 define_pdn_grid -name switched_grid -voltage_domains SWITCHED -pins M9
-add_grid switched_grid VDD_SW [expr {[$region_box xMin] / double($dbu)}] $mid_y
+add_grid switched_grid VDD_SW [expr {[$region_box xMin] / double($dbu)}] $mid_y \
+  [expr {([$region_box xMax] - [$region_box xMin]) / double($dbu)}]
 
 # macros: M5 straps reach their M4 supply pins; the upper half's macros are the mirrored ones
 define_pdn_grid -name core_macros -voltage_domains CORE -macro -cells {fakeram.*} -orient {R0 MY} -halo 2.0

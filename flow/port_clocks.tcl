@@ -2,10 +2,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # registers on port paths must be clocked close to the mean arrival, because the port budgets
-# count from it; early ones get delay buffers on their clock pin, or on their clock gate's where
-# the gate clocks nothing else, and late ones are reported
-set tolerance 25.0
-set rounds 6
+# count from the register nearest it. With the region off (upper_off) the mean counts the
+# always-on registers alone, so each mode has its own. A register earlier than the later mean by
+# more than the tolerance gets a delay buffer on its clock pin, or on its clock gate's where the
+# gate clocks nothing else; one later than the earlier mean by more than the window is reported.
+set tolerance [expr {[info exists ::port_clock_tolerance] ? $::port_clock_tolerance : 10.0}]
+set window [expr {[info exists ::port_clock_window] ? $::port_clock_window : 30.0}]
+set clock_rounds [expr {[info exists ::port_clock_rounds] ? $::port_clock_rounds : 6}]
+set refresh [expr {[info exists ::port_clock_refresh] ? $::port_clock_refresh : {estimate_parasitics -placement}}]
+set insert [expr {[info exists ::port_clock_insert] ? $::port_clock_insert : 1}]
 set delay_cell BUFx2_ASAP7_75t_L
 
 proc is_register {master} {
@@ -112,16 +117,38 @@ proc feeding_gate {pin port_registers} {
   return $inst
 }
 
+# members of the switched region, whose registers are unclocked in upper_off
+set switched {}
+set switched_group [$block findGroup VDD_SW]
+if {$switched_group ne "NULL"} {
+  foreach inst [$switched_group getInsts] {
+    dict set switched [string map {\\ {}} [$inst getName]] 1
+  }
+}
+
 set inserted 0
-for {set round 0} {$round < $rounds} {incr round} {
-  estimate_parasitics -placement
+set ::port_clock_touched {}
+for {set clock_round 0} {$clock_round < $clock_rounds} {incr clock_round} {
+  eval $refresh
   set early {}
   set late {}
   set worst 0.0
   set timed {}
   foreach clock {clk hclk} {
     dict for {corner pins} [::clock_arrival::sinks $clock] {
-      set mean [::clock_arrival::mean $pins]
+      set always_on {}
+      dict for {pin latency} $pins {
+        if {![dict exists $switched [get_name [$pin instance]]]} {
+          dict set always_on $pin $latency
+        }
+      }
+      set means [list [::clock_arrival::mean $pins]]
+      if {[dict size $always_on]} {
+        lappend means [::clock_arrival::mean $always_on]
+      }
+      set mean [tcl::mathfunc::max {*}$means]
+      set first [tcl::mathfunc::min {*}$means]
+      puts "port clocks: $clock at $corner, mean [format %.1f [lindex $means 0]] ps, [format %.1f $first] to [format %.1f $mean] ps over both modes"
       dict for {pin latency} $pins {
         set inst_name [get_name [$pin instance]]
         if {![dict exists $port_registers $inst_name]} continue
@@ -132,15 +159,15 @@ for {set round 0} {$round < $rounds} {incr round} {
         }
         if {$gap < -$tolerance} {
           dict set early $inst_name 1
-        } elseif {$gap > $tolerance} {
+        } elseif {$latency - $first > $window} {
           dict set late $inst_name 1
         }
       }
     }
   }
-  puts "port clocks: round $round, [dict size $timed] timed, worst [format %.1f $worst] ps from the mean,\
+  puts "port clocks: round $clock_round, [dict size $timed] timed, worst [format %.1f $worst] ps from the mean,\
     [dict size $early] early, [dict size $late] late"
-  if {![dict size $early] && ![dict size $late]} break
+  if {!$insert || (![dict size $early] && ![dict size $late])} break
 
   # early: one delay buffer a round in front of each gate or group of clock pins on one net
   set groups {}
@@ -165,8 +192,9 @@ for {set round 0} {$round < $rounds} {incr round} {
     foreach pin $pins {
       [$pin getInst] setDoNotTouch 0
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $names] -load_pins_on_diff_nets \
-      -buffer_name port_clock_delay -net_name port_clock_delay
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $names] -load_pins_on_diff_nets \
+      -buffer_name port_clock_delay -net_name port_clock_delay]
+    lappend ::port_clock_touched $buffer
     foreach pin $pins flag $kept {
       [$pin getInst] setDoNotTouch $flag
     }
@@ -176,5 +204,5 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 puts "port clocks: $inserted delay buffers"
 if {[dict size $late]} {
-  utl::warn FLW 760 "[dict size $late] port registers clocked more than $tolerance ps after the mean"
+  utl::warn FLW 760 "[dict size $late] port registers clocked more than $window ps after the earlier mean"
 }
