@@ -41,6 +41,20 @@ route: synth
 	$(MAKE) -f tools/otx.mk flow-final
 	$(MAKE) -f tools/otx.mk flow-picture-final
 
+# views of the routed block for the chip in build/handoff, and their checks; HANDOFF_FLOW=DIR takes
+# the results folder of another layout
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f tools/otx.mk -f tools/handoff.mk
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff:
+	$(HANDOFF_MAKE) handoff-views
+
+handoff-check:
+	$(HANDOFF_MAKE) handoff-checks
+
+handoff-check-bad:
+	$(HANDOFF_MAKE) handoff-checks-bad
+
 FINAL_ITEMS = unconstrained sdc macros supplies unrouted drc setup hold
 GATE_INPUTS = GATE_DEF=$(FLOW_WORK)/results/asap7/otx_top/base/6_final.def
 
