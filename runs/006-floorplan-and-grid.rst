@@ -38,3 +38,22 @@ activity, was not read on this layout.
 With the macro gaps of run 005, detailed routing ended with no violations. The
 trial also showed that the clamp column cannot take a placement blockage or
 shorter rows, because the rows' end cells then lie under it.
+
+The overflow of this run's global route was not kept. A later rerun up to
+global route, with three threads, took the run-004 netlist synthesized again at
+commit 20c2024 and the flow of commit bb89e12. Its final congestion report
+(``5_1_grt.log``) reads 3,343 tracks over capacity on 3,299 gcell edges, all
+with free tracks, and the repair in the same stage brought that to 2,569 tracks
+on 2,470 edges. That rerun is not this run. Its west strip came to the same
+27.2 um, but its placed drop differs, also with the scan stitching left out:
+
+===========  ==============  ===============  =========================
+supply       this run        rerun            rerun, chains not stitched
+===========  ==============  ===============  =========================
+``VDD``      12.2%           10.9%            14.0%
+``VDD_SW``   0.46%           0.49%            0.49%
+``VSS``      24.2%           20.1%            20.2%
+===========  ==============  ===============  =========================
+
+The inputs of this run therefore differed from those two commits in a way that
+was not recorded, and the run index gives the rerun's overflow only as such.

@@ -61,3 +61,11 @@ synthesized and final netlists against the RTL (equivalent, 67 s and 112 s,
 the final one with ``scan_en`` and ``scan_mode`` at 0). The eight unread AHB
 inputs (``hburst``, ``hprot``, ``htrans[0]``) showed as unconstrained endpoints
 and are now counted apart.
+
+Global routing left 358 tracks over capacity on 345 gcell edges, all with free
+tracks, and 173 tracks on 172 edges after the repair in the same stage. This
+record had no overflow, so the figure comes from the final congestion report in
+``5_1_grt.log`` of a later rerun of commit bb89e12 up to global route with
+three threads. The rerun matched this run's west strip, clock tree, hold
+buffers and global-route timing to the last digit, but its synthesis counted
+115,967 cells against the 116,701 in the table above.

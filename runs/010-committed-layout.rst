@@ -39,6 +39,14 @@ Each of the ECO stage's two rounds added over 4,000 hold buffers while the
 worst hold slack stayed at 8.5 ps, short of the 10 ps margin, and the second
 round gained no setup.
 
+Global routing left 568 tracks over capacity on 549 gcell edges, all with free
+tracks, and 388 tracks on 380 edges after the repair in the same stage. The
+figure comes from the final congestion report in ``5_1_grt.log`` of a later
+rerun of commit 476d62f up to global route with three threads. Its placed,
+clock tree and global-route databases are byte for byte those of run 011, which
+shares these stages with this run, so the figure holds for runs 009 and 010
+alike.
+
 Sign-off
 --------
 

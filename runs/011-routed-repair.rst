@@ -12,6 +12,11 @@ routes and extracts again, and takes back a round that loses. Every stage up to
 ``5_route`` is unchanged from run 010, so the two runs share their placement,
 clock tree and routing.
 
+Global routing left 568 tracks over capacity on 549 gcell edges, all with free
+tracks, as read in the final congestion report and the last overflow line of
+this run's ``5_1_grt.log``. The repair in the same stage brought that to 388
+tracks on 380 edges.
+
 =============================  ==========  ===========  ==========
 ECO stage                      WNS (ps)    TNS (ns)     hold (ps)
 =============================  ==========  ===========  ==========

@@ -75,7 +75,7 @@ are in this folder.
      - -69.9
      -
      - +3.3
-     - not recorded
+     - not recorded (3,343 tracks on 3,299 edges in a rerun that placed differently)
      - 0
      -
      -
@@ -85,7 +85,7 @@ are in this folder.
      - -33.3
      - -3.13
      - +5.0
-     - not recorded
+     - 358 tracks on 345 edges, all with free tracks
      - 0
      - 41,092 (routed, 73%)
      - 156,677
@@ -105,7 +105,7 @@ are in this folder.
      - -26.4
      - -3.62
      - +8.5
-     - not recorded
+     - 568 tracks on 549 edges, all with free tracks
      - 0
      -
      - 161,174
@@ -115,7 +115,7 @@ are in this folder.
      - -26.4
      - -3.62
      - +8.5
-     - not recorded
+     - 568 tracks on 549 edges, all with free tracks
      - 0
      -
      -
@@ -125,7 +125,43 @@ are in this folder.
      - -1.6
      - -0.002
      - +6.9
-     - not recorded
+     - 568 tracks on 549 edges, all with free tracks
      - 0
      - 41,373 (routed, 72.7%)
      - 154,745
+
+Gate-level runs
+---------------
+
+Simulations of a netlist, each with its record in this folder. Every run used
+seed 1 and one simulation thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - netlist
+     - target
+     - result
+     - wall time
+   * - power-off simulation of the final netlist
+     - final netlist of run 011
+     - ``make gate-power``
+     - pass: 63 messages while ``VDD_SW`` is off, 154 from lanes 2 and 3
+       alone after power-up
+     - 342 s
+   * - power-off simulation of the final netlist
+     - the same, one clamp bypassed
+     - ``make gate-power-bad``
+     - fails as it must, on the drop count turning unknown with ``VDD_SW`` off
+     - 362 s
+   * - memory test of the final netlist
+     - final netlist of run 011
+     - ``make gate-bist``
+     - pass: 4 lanes, 12 SRAMs, 2,565 cycles a test
+     - 128 s
+   * - memory test of the final netlist
+     - the same, a stuck bit in every SRAM model
+     - ``make gate-bist-bad``
+     - fails as it must, every lane failed
+     - 142 s
