@@ -5,7 +5,7 @@ include tools/otx.mk
 SIGNOFF_CONFIG = signoff/otx.toml
 FLOW_PLACED_DEF = $(FLOW_WORK)/otx_top.placed.def
 
-.PHONY: all cases model test-model bench mutants place route checks ci signoff
+.PHONY: all cases model test-model bench mutants xcheck-reply-bad place route checks ci signoff
 
 all: route
 
@@ -27,6 +27,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only bench,mutants --out build/signoff/mutants
+
+# the xcheck run on a control slave that takes read data outside the acknowledge must fail
+xcheck-reply-bad:
+	SIM_MAKE="$(MAKE) --no-print-directory" tests/cases/reply_bad/expect_fail.sh build/checks/xcheck_reply_bad
 
 # synthesis, floorplan and placement, then the placed reports and picture
 place: synth
@@ -72,6 +76,7 @@ OWN_CHECKS = \
 	  slvt_bad "$(MAKE) check-slvt-bad" \
 	  xcheck "$(MAKE) xcheck" \
 	  xcheck_bad "$(MAKE) xcheck-bad" \
+	  xcheck_reply_bad "$(MAKE) xcheck-reply-bad" \
 	  gate_scan "$(MAKE) gate-scan $(GATE_INPUTS)" \
 	  gate_scan_bad "$(MAKE) gate-scan-bad $(GATE_INPUTS)" \
 	  gate_power "$(MAKE) gate-power $(GATE_INPUTS)" \

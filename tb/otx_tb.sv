@@ -1130,8 +1130,9 @@ module otx_tb;
     hresetn = 1'b1;
   endtask
 
-  // rst_n and hresetn, low from time 0, released at their minimum lengths or a little later
-  task automatic first_reset();
+  // rst_n and hresetn, low from time 0, released at their minimum lengths or a little later, then quiet cycles of
+  // hclk with the control port idle
+  task automatic first_reset(input int quiet = 0);
     fork
       begin
         repeat (16 + $urandom_range(3, 0)) @(posedge clk);
@@ -1144,6 +1145,7 @@ module otx_tb;
         hresetn = 1'b1;
       end
     join
+    repeat (quiet) after_rising_hclk();
     wait_core_ready(1'b1);
   endtask
 
@@ -2110,7 +2112,9 @@ module otx_tb;
         xcheck_from = cycle + 20;
       end
     join_none
-    first_reset();
+
+    // the first clk-domain access starts after the checks do, so that its wait states are checked too
+    first_reset(16);
     check_identity();
     power_up();
     write_descriptors();
