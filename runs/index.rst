@@ -129,6 +129,23 @@ are in this folder.
      - 0
      - 41,373 (routed, 72.7%)
      - 154,745
+   * - 012 clock tree with the region down, denser M8 and M9
+     - 1432d34
+     - GDS
+     - -16.2
+     - -0.70
+     - +6.3
+     - 460 tracks on 440 edges, all with free tracks
+     - 0
+     -
+     - 151,972
+
+Analyses across runs
+--------------------
+
+``egress-setup.rst`` follows the setup misses at ``m_axis_tready`` through runs
+011 and 012. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
+records a trial of scan chains ordered by clock leaf.
 
 Gate-level runs
 ---------------

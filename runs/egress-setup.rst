@@ -1,0 +1,54 @@
+Setup at m_axis_tready
+======================
+
+Every setup miss of sign-off on runs 011 and 012 runs from ``m_axis_tready``
+into the egress output register (``u_merge.u_egress``: ``m_axis_tdata``,
+``tkeep``, ``tlast``, ``tuser`` and ``tvalid``). The input budget leaves the
+block 35% of the period (238 ps) after the external delay of 442 ps, which
+counts from the clock arrival of the reference register, the register nearest
+the mean. Inside the block ``m_axis_tready`` selects the load of the whole
+output register, about 300 register inputs, and the FIFO's pop.
+
+Worst path of run 012 at SS in ``func`` (sign-off's timing of the ``clocks``
+run on this layout), in ps:
+
+=============================================  ==========
+item                                           ps
+=============================================  ==========
+reference register's clock, late               403.5
+(``g_lane[2].u_lane.u_front.u_flatten``)
+external delay                                 442.0
+hold buffer, input buffer and OR gate          67.0
+four inverters and buffers to 29 loads         83.4
+select gates into the register                 27.6
+output register's clock, early                 367.3
+uncertainty and setup time                     38.9
+slack                                          -15.0
+=============================================  ==========
+
+The two clocks share only their first two buffers, so the 5% derates on the
+rest of each branch count against the path, and the reference register is a
+switched one behind the region's gate. In run 011 the output register's clock
+came 41 ps before the reference register's. Run 012 places it at the later of
+the two modes' means on extracted wires, 1.1 ps apart, which took the func miss
+from -2.5 to -15.0 ps because the reference register moved too, and the
+``upper_off`` miss from -11.8 to -13.1 ps. The output side of the same register
+(clock to ``m_axis_tdata``, against the other 35%) read -3.3 ps in the flow's
+view of run 012, so a later clock for the register cannot pay for the input
+side.
+
+=========  ==========================================  ===========  ============
+attempt    what                                        func SS      upper_off SS
+=========  ==========================================  ===========  ============
+run 011    port registers within 25 ps of the mean     -2.5 ps      -11.8 ps
+           after the tree
+run 012    at the later mode's mean, again on the      -15.0 ps     -13.1 ps
+           extracted routed design
+=========  ==========================================  ===========  ============
+
+The cause is the structure, not the tree. A select with a fan-out of 300 does
+not fit the input budget with the derates between two far clock branches. The
+next step is an output stage in which ``m_axis_tready`` reaches only a few registers (two output
+banks behind a registered select). It needs the testbench, coverage and the
+equivalence check again, and a new layout. It has not been made on this
+layout.
