@@ -8,7 +8,7 @@ it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
 a second reading of the plan. A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
 given. The status column says what has been run, on the RTL frozen at commit
-2e1cfea and the layout of run 011.
+2e1cfea and the layout of run 012.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +40,12 @@ given. The status column says what has been run, on the RTL frozen at commit
      - sign-off slack and port budgets in ``func`` and ``upper_off``
      - open: the egress output register loads on ``m_axis_tready`` through a
        multiplexer, because a clock gate on it missed its enable check by
-       72 ps in run 005. In run 011 every setup miss runs from
-       ``m_axis_tready`` into that register (-2.5 ps in ``func``, -11.8 ps in
-       ``upper_off``), which is clocked 41 ps before the reference register of
-       the port budget
+       72 ps in run 005. In run 012 every setup miss of sign-off runs from
+       ``m_axis_tready`` into that register (-15.0 ps in ``func``, -13.1 ps in
+       ``upper_off``), with the register clocked at the mean arrival. The
+       select's fan-out of 300 and the derates between far clock branches do
+       not fit the 35% budget, so the output stage is to change so that
+       ``m_axis_tready`` reaches a few registers (``runs/egress-setup.rst``)
    * - R3
      - The units as first described needed 10,000 to 18,000 cells a lane, past
        what one sign-off run can hold with eight lanes.
@@ -111,10 +113,10 @@ given. The status column says what has been run, on the RTL frozen at commit
      - The flow sets M8, M9 and V8 resistance from the kit's extraction
        figures, and the east strip is 30 um wide with a bump column.
      - sign-off ``ir`` on ``VDD`` and ``VDD_SW``, the flow's own drop report
-     - open: in run 011 sign-off's drop at the bump points passes on ``VDD``
-       and reads 2.59% on ``VDD_SW`` and 3.20% on ``VSS``, the worst at the
-       region's leaf clock buffers; the west strip takes a column of supply
-       bumps, and denser M8 straps are under study (``runs/011-routed-repair.rst``)
+     - sign-off's ``ir`` on run 012 passes: 1.86% on ``VDD``, 1.06% on
+       ``VDD_SW`` and 1.71% on ``VSS`` against 2.4%, with five M9 straps under
+       each pad and M8 straps every 6.25 um a net
+       (``runs/012-clock-tree-and-grid.rst``)
    * - R11
      - An order written into an upper lane in the cycle before a power-down
        request was still in the ingress store when the drain condition held,
