@@ -182,3 +182,13 @@ seed 1 and one simulation thread.
      - ``make gate-bist-bad``
      - fails as it must, every lane failed
      - 142 s
+   * - power-off simulation of the final netlist
+     - final netlist of run 012
+     - ``make gate-power``, ``gate-power-bad``
+     - pass, and fails as it must with one clamp bypassed
+     - 498 s, 316 s
+   * - memory test of the final netlist
+     - final netlist of run 012
+     - ``make gate-bist``, ``gate-bist-bad``
+     - pass, and fails as it must with stuck bits
+     - 145 s, 107 s

@@ -56,6 +56,17 @@ simulation)::
     BENCH FAIL: 20 errors, the first: egress message 24 (case message 24): byte 57 is 6e, expected 4e
     gate bist: FAIL (log build/gate/bist_bad/sim.log)
 
+Run 012
+-------
+
+On the final netlist of run 012, as steps of ``make checks`` (seed 1),
+``gate-bist`` passed in 145 s and ``gate-bist-bad`` failed as it must in 107 s.
+Excerpt of ``build/gate/bist/sim.log``::
+
+    bist: done 2565 cycles in, not done 2564 cycles in
+    otx_tb bist: 120 messages in, 120 egress messages (0 aborted), 0 discarded, 0 lost at resets or faults, 17116 cycles
+    BENCH PASS
+
 Not checked
 -----------
 

@@ -96,3 +96,20 @@ a cycle nor glitches at power-up are checked. A power fault (``pwr_sw_good``
 falling in ON) and ``rst_n`` were not run on the netlist, since the ``fault``
 and ``resets`` runs of the testbench were not run with the supply model. Only
 seed 1 was run.
+
+Run 012
+-------
+
+The same targets ran on the final netlist of run 012 (commit 1432d34's layout,
+testbench of commit 0a8a6f0, seed 1) as steps of ``make checks``:
+``gate-power`` passed in 498 s, ``gate-power-bad`` failed as it must (316 s,
+first on ``drop_count[17]`` turning unknown with ``VDD_SW`` off), and
+``gate-xcheck`` passed in 74 s. Excerpt of ``build/gate/power/sim.log``::
+
+    5682.5 ns: VDD_SW off, 64487 switched nets unknown
+    5775.4 ns: upper lanes alone after power-up
+    5848.8 ns: VDD_SW on, 64487 switched nets released and every switched register unknown
+    otx_tb power: 1613 messages in, 1613 egress messages (0 aborted), 0 discarded, 0 lost at resets or faults, 27589 cycles
+    BENCH PASS
+    gate: 62570 switched cells, 64487 switched nets, 18053 always-on registers sampled 1381 times, 0 turned unknown with VDD_SW on
+    gate: VDD_SW off 3 times for 310.0 ns in all, on 4 times; 63 egress messages while off, 154 from the upper lanes alone
