@@ -44,11 +44,22 @@ run 011    port registers within 25 ps of the mean     -2.5 ps      -11.8 ps
            after the tree
 run 012    at the later mode's mean, again on the      -15.0 ps     -13.1 ps
            extracted routed design
+run 013    two output banks behind a registered        -31.5 ps     not run
+           select (RTL trial, flow's timing only;      (input),
+           ``013-egress-output-banks.rst``)            -25.8 ps
+                                                       (output)
 =========  ==========================================  ===========  ============
 
-The cause is the structure, not the tree. A select with a fan-out of 300 does
-not fit the input budget with the derates between two far clock branches. The
-next step is an output stage in which ``m_axis_tready`` reaches only a few registers (two output
-banks behind a registered select). It needs the testbench, coverage and the
-equivalence check again, and a new layout. It has not been made on this
-layout.
+Runs 011 and 012 were judged by whole sign-off runs, run 013 by the flow's
+timing of its routed layout alone.
+
+The select of 300 register inputs does not fit the input budget with the
+derates between two far clock branches, and run 013 showed that moving the
+select behind the registers only moves the miss to the output side: the
+banks' multiplexer after a select register costs about 50 ps more than the old
+register's output buffer, against a budget that the same derates shorten. Three
+attempts have missed, so the item stays listed in the pending list with its
+figures and this cause. What limits it is the derate on about 400 ps of clock
+branch between each port register and the reference register against a fixed
+35% budget on each side; a shorter clock branch to the egress and reference
+registers was not tried.

@@ -139,12 +139,22 @@ are in this folder.
      - 0
      -
      - 151,972
+   * - 013 two egress output banks (RTL trial, not kept)
+     - f258141 and ``patches/013-egress-output-banks.diff``
+     - GDS
+     - -34.0
+     - -5.91
+     - +5.1
+     - 1,098 tracks on 1,085 edges, all with free tracks
+     - 0
+     -
+     - 154,731
 
 Analyses across runs
 --------------------
 
 ``egress-setup.rst`` follows the setup misses at ``m_axis_tready`` through runs
-011 and 012. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
+011 to 013. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
 records a trial of scan chains ordered by clock leaf.
 
 Gate-level runs
