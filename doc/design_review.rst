@@ -44,8 +44,12 @@ given. The status column says what has been run, on the RTL frozen at commit
        ``m_axis_tready`` into that register (-15.0 ps in ``func``, -13.1 ps in
        ``upper_off``), with the register clocked at the mean arrival. The
        select's fan-out of 300 and the derates between far clock branches do
-       not fit the 35% budget, so the output stage is to change so that
-       ``m_axis_tready`` reaches a few registers (``runs/egress-setup.rst``)
+       not fit the 35% budget. Two output banks behind a registered select
+       (run 013, a trial not kept) took ``m_axis_tready`` to 10 registers but
+       missed by -31.5 ps into the select and -25.8 ps from it to
+       ``m_axis_tdata`` in the flow's timing, so the output stage stays as
+       frozen and the miss is listed after three attempts
+       (``runs/egress-setup.rst``, ``runs/013-egress-output-banks.rst``)
    * - R3
      - The units as first described needed 10,000 to 18,000 cells a lane, past
        what one sign-off run can hold with eight lanes.
