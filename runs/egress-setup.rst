@@ -34,8 +34,7 @@ the two modes' means on extracted wires, 1.1 ps apart, which took the func miss
 from -2.5 to -15.0 ps because the reference register moved too, and the
 ``upper_off`` miss from -11.8 to -13.1 ps. The output side of the same register
 (clock to ``m_axis_tdata``, against the other 35%) read -3.3 ps in the flow's
-view of run 012, so a later clock for the register cannot pay for the input
-side.
+view of run 012; sign-off's view of it is below.
 
 =========  ==========================================  ===========  ============
 attempt    what                                        func SS      upper_off SS
@@ -52,6 +51,36 @@ run 013    two output banks behind a registered        -31.5 ps     not run
 
 Runs 011 and 012 were judged by whole sign-off runs, run 013 by the flow's
 timing of its routed layout alone.
+
+Both sides in the whole sign-off run
+------------------------------------
+
+The whole sign-off run of ``make signoff`` on run 012 (commit fdb7b4c) gives
+the margins around the output register in its timing tables
+(``timing/MODE/CORNER/sta.tsv``); clock arrivals are without derates, in ps:
+
+=====================================  ==========  ==========  ==========  ==========
+figure                                 func SS     upper_off   func FF     upper_off
+                                                   SS                      FF
+=====================================  ==========  ==========  ==========  ==========
+setup, ``m_axis_tready`` to the        -15.0       -13.1       +73.4       +74.2
+register
+hold, the same paths                   +11.3       +10.6       +11.2       +9.3
+setup, register to ``m_axis_*``        +50.0       +48.2       +133.1      +132.3
+hold, register to ``m_axis_*``         +104.0      +104.7      +49.1       +51.0
+mean clock arrival                     375.0       373.7       224.8       223.4
+the 296 output registers' clocks       385.9 to    385.9 to    225.2 to    225.2 to
+                                       396.4       396.4       235.7       235.7
+=====================================  ==========  ==========  ==========  ==========
+
+The output side has margin at both corners. The registers are already 11 to
+21 ps after the mean at SS, and the clocks check holds port registers within
+34 ps of it (5% of the period). The worst path's register
+(``m_axis_tdata[38]``) is clocked at 395.1 ps, 20.1 ps after the mean, so a
+later clock could add at most 13.9 ps there, before derates, against the
+15.0 ps it misses by, and would leave the window no margin. Nor can the
+path lose its hold buffer: the same paths keep only 9.3 to 11.3 ps of hold
+slack.
 
 The select of 300 register inputs does not fit the input budget with the
 derates between two far clock branches, and run 013 showed that moving the
