@@ -5,7 +5,9 @@ Subotica-OTX goes to the gateway chip as one hard block. ``make handoff``
 writes its views into ``build/handoff`` from the routed layout of the flow
 (``6_final.odb``, ``.def`` and ``.gds``). ``HANDOFF_FLOW`` names another
 results folder, and ``HANDOFF_RUN`` the run that the pin order names. The
-figures below are from layout run 011. Every view must be written again after
+figures below are from layout run 012, as ``make route`` and ``make handoff``
+built it in a clean clone of commit fdb7b4c, the layout of release 1.0, unless a
+paragraph names run 011. Every view must be written again after
 a new layout, because the constraints, the models and the pin order all belong
 to the layout they were read from.
 
@@ -17,9 +19,9 @@ file                            contents
 ==============================  ===================================================================
 ``otx_top.gds``                 the flow's merged GDS: the kit's cells, every via, and the two SRAM
                                 cells empty
-``otx_top.v``                   netlist without taps, fill and decaps (154,757 instances)
+``otx_top.v``                   netlist without taps, fill and decaps (151,984 instances)
 ``otx_top.pg.v``                netlist with ``VDD``, ``VDD_SW`` and ``VSS`` on every instance,
-                                taps, fill and decaps included (293,481 instances)
+                                taps, fill and decaps included (290,837 instances)
 ``otx_top.upf``                 power intent, a copy of ``flow/otx.upf``
 ``otx_top_func.sdc``            constraints of the three modes, without the sign-off helper
 ``otx_top_upper_off.sdc``
@@ -54,8 +56,8 @@ An instance named under ``g_lane[2]``, ``g_lane[3]`` or ``g_half[1]`` is in
 ``PD_UPPER`` and must be on ``VDD_SW``, and any other hierarchical name is in
 ``PD_AON`` on ``VDD``. Cells that layout added (taps, fill, repair and clock
 buffers) carry no hierarchy in their names. They belong to ``PD_UPPER`` if the
-DEF has them in the group ``VDD_SW`` or inside its region. On run 011,
-104,962 instances are on ``VDD_SW`` and 188,519 on ``VDD``, every one on
+DEF has them in the group ``VDD_SW`` or inside its region. On run 012,
+102,672 instances are on ``VDD_SW`` and 188,165 on ``VDD``, every one on
 ``VSS``, and all 337 clamps on ``VDD``.
 
 Constraints
@@ -67,7 +69,7 @@ the sign-off helper finds by timing the layout (``at_mean_arrival``). In the
 hand-off files each call is replaced by the register that the helper chose on
 the routed layout with both corners loaded, for example::
 
-    set core_arrival [list -clock clk -reference_pin [get_pins {u_merge.u_egress.u_fifo.g_entry[10].value[204]$_DFF_P_/CLK}]]
+    set core_arrival [list -clock clk -reference_pin [get_pins {g_lane[2].u_lane.u_render.u_convert.state_q[5][82]$_DFFE_PP_/CLK}]]
 
 A frozen copy keeps the comments with every exception's reason and the
 driving cell without a corner's library, and it needs neither the helper nor
@@ -78,11 +80,11 @@ does that in its place. The chip must not set ``OTX_SCAN_EN_FREE``, which
 frees ``scan_en`` for the layout's hold repair only.
 
 =========  =================================================================
-mode       reference registers on run 011
+mode       reference registers on run 012
 =========  =================================================================
-func       ``clk``: ``u_merge.u_egress.u_fifo.g_entry[10].value[204]``,
-           ``hclk``: ``u_control.u_ahb.staging[1][27]``
-upper_off  ``clk``: ``g_lane[1].u_lane.u_render.out_data_q[372]``,
+func       ``clk``: ``g_lane[2].u_lane.u_render.u_convert.state_q[5][82]``,
+           ``hclk``: ``u_control.u_ahb.reply_rdata[16]``
+upper_off  ``clk``: ``g_lane[1].u_lane.u_render.frame_q[59]``,
            ``hclk``: as in ``func``
 shift      as in ``func``
 =========  =================================================================
@@ -98,10 +100,15 @@ the block's straps fill M5 to M8. On M9 the block's straps outside the bump
 pads are obstructions.
 
 Each supply is one pin with a port (``CLASS BUMP``) at every bump site of its
-net, made of the three 2 um M9 straps under the 16 um pad. The sites are the
-pad centres of the feed points that the grid step writes
+net, made of the net's M9 straps under the 16 um pad: on run 012 five 2 um
+straps at a 4 um pitch, the two at the pad's edges cut to it. The sites are
+the pad centres of the feed points that the grid step writes
 (``power_sources.toml``): 16 for ``VDD``, 8 for ``VDD_SW`` and 15 for
-``VSS``.
+``VSS``. The feed points under one pad are grouped while they lie within the
+pad's width, its two edges included; the first abstract of run 012 counted an
+edge strap 16 um from the first as a pad of its own, which gave 30, 16 and 30
+overlapping sites. The abstract's writer now fails when two pads overlap, and
+``make handoff-check-bad`` shows it failing with a pad of 15 um.
 
 Timing models
 -------------
@@ -168,40 +175,42 @@ count from the clock's edge, since the reference registers lie inside the
 block, and the reset's latency-free bound is left out. The absolute slacks are
 therefore no port budgets. The clock ports are left out of the comparison.
 
-Comparison on run 011
+Comparison on run 012
 ---------------------
 
 Largest difference of the model's slack from the flat layout's, setup and
-then hold, in ps, over the ports of each class:
+then hold, in ps, over the ports of each class (``make handoff-check`` in the
+clean clone of commit fdb7b4c):
 
 ==================  ================  ================  ================  ================
 ports               func SS           func FF           upper_off SS      upper_off FF
 ==================  ================  ================  ================  ================
-ingress inputs      -10.0 / +8.5      -6.1 / +5.1       -10.0 / +8.5      -6.1 / +5.1
-``s_axis_tready``   -2.4 / +1.3       -2.1 / +1.2       -2.4 / +1.3       -2.1 / +1.2
-egress outputs      -2.8 / +1.6       -2.4 / +1.4       -2.8 / +1.6       -2.4 / +1.4
-``m_axis_tready``   +1.4 / -1.7       +1.3 / -1.6       +1.4 / -1.7       +1.3 / -1.6
-AHB inputs          -3.5 / +3.6       -3.4 / +2.7       -3.5 / +3.6       -3.4 / +2.7
-AHB outputs         -2.4 / +1.6       -2.1 / +1.6       -2.4 / +1.6       -2.1 / +1.6
-``pwr_sw_good``     +1.3 / -1.5       +1.2 / -1.5       +1.3 / -1.5       +1.2 / -1.5
-``pwr_sw_req``      -1.5 / +1.5       -1.9 / +1.5       -1.5 / +1.5       -1.9 / +1.5
-``scan_in``         -12.7 / +11.4     -8.4 / +6.8       -10.5 / +8.3      -7.9 / +5.7
-``scan_out``        -2.9 / +1.6       -2.5 / +1.6       -2.8 / +1.6       -2.4 / +1.6
-``rst_n``           -1.3              -0.9              -1.3              -0.9
+ingress inputs      -11.3 / +10.0     -7.9 / +7.1       -11.3 / +10.0     -7.9 / +7.1
+``s_axis_tready``   -0.5 / -0.1       -0.3 / +0.0       -0.5 / -0.1       -0.3 / +0.0
+egress outputs      -1.0 / +0.2       -0.6 / +0.2       -1.0 / +0.2       -0.6 / +0.2
+``m_axis_tready``   -0.0 / -0.1       -0.0 / -0.0       -0.0 / -0.1       -0.0 / -0.0
+AHB inputs          -3.0 / +3.1       -2.5 / -1.8       -3.0 / +3.1       -2.5 / -1.8
+AHB outputs         -2.3 / +1.7       -2.2 / +1.8       -2.3 / +1.7       -2.2 / +1.8
+``pwr_sw_good``     -1.7 / +1.6       -1.4 / +0.9       -1.7 / +1.6       -1.4 / +0.9
+``pwr_sw_req``      -1.4 / +1.4       -1.9 / +1.5       -1.4 / +1.4       -1.9 / +1.5
+``scan_in``         -10.7 / +9.6      -8.0 / +6.8       -10.7 / +9.4      -8.0 / +6.8
+``scan_out``        -2.1 / +1.7       -2.1 / +1.7       -2.1 / +1.7       -2.1 / +1.7
+``rst_n``           -1.6              -1.5              -1.6              -1.5
 ==================  ================  ================  ================  ================
 
 A negative setup or a positive hold difference means that the model reads
 more pessimistic in setup and more optimistic in hold. The largest ones are
 on inputs whose net runs far into the block (``s_axis_tdata``, ``scan_in``).
-The model gives such a pin the whole net as one capacitance (up to 32 fF, at
+The model gives such a pin the whole net as one capacitance (on run 011 up to 32 fF, at
 ``scan_in[23]``), which slows the driver more than the resistive net of the
 flat layout does.
-Hold at those inputs can therefore be up to 11.4 ps (SS) better in the model
-than in the layout, and the chip should keep that much hold margin there.
-The moved pin read -58.5 ps in setup at ``m_axis_tready``, and the changed
-arc +23.8 ps in hold at ``m_axis_tvalid``.
+Hold at those inputs can therefore be up to 10.0 ps (SS) better in the model
+than in the layout (11.4 ps on run 011), and the chip should keep that much
+hold margin there. On run 012 the moved pin read -59.9 ps in setup at
+``m_axis_tready``, and the changed arc +23.6 ps in hold at
+``m_axis_tvalid``.
 
-Two runs in OpenROAD (``func``, SS), outside the check, show how far the
+Two runs in OpenROAD on run 011 (``func``, SS), outside the check, show how far the
 figures carry to another timer. The wrapper with the model gave every port's
 slack within 0.3 ps of the router's timer. The flat layout, read from the DEF
 with the same parasitics and constraints, gave each port class's worst slack

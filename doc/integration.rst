@@ -7,12 +7,13 @@ dispatch, merge and control are on ``VDD``. Lanes 2 and 3 sit in a region in
 the upper half of the core on ``VDD_SW``, which the chip's power controller
 switches. The block needs two clocks, two resets, three supplies from the
 chip's bumps and that controller. Its ports and registers are given in the
-interface specification, and the figures below are those of layout run 011
-unless another source is named.
+interface specification, and the figures below are those of layout run 012,
+the layout of release 1.0 (commit fdb7b4c), unless another source is named.
 
-The block is not signed off. Run 011 misses setup at ``m_axis_tready``, the
-static drop on ``VDD_SW`` and ``VSS``, and clock pin slew, each listed with
-its figure in ``signoff/pending``.
+The block is not signed off. Run 012 misses setup at ``m_axis_tready`` at SS
+(-15.0 ps in ``func``, -13.1 ps in ``upper_off``), listed with its figure and
+cause in ``signoff/pending``; every other sign-off check that has run on it
+passes (the README, Release 1.0).
 
 Clocks and resets
 -----------------
@@ -197,11 +198,11 @@ which is one flat level, takes the whole 3% as its share from its feed points.
 The chip must budget its own drop above the bumps on top of it.
 
 ==========  =============================  ==================================
-supply      run 011 (sign-off ``ir``)      limit at the workload's power
+supply      run 012 (sign-off ``ir``)      limit at the workload's power
 ==========  =============================  ==================================
-``VDD``     passes                         2.4%
-``VDD_SW``  2.59% (18.2 mV), fails         2.4%
-``VSS``     3.20% (22.4 mV), fails         2.4%
+``VDD``     1.86% (13.0 mV), passes        2.4%
+``VDD_SW``  1.06% (7.5 mV), passes         2.4%
+``VSS``     1.71% (12.0 mV), passes        2.4%
 ==========  =============================  ==================================
 
 Sign-off's power figure of run 011 is 150.5 mW (``runs/signoff.csv``).
@@ -215,7 +216,7 @@ with supply rows 25 um off the mid-line, and the ``VSS`` bumps sit 25 um off
 both (the specification, Supplies). A bump wholly inside the region is
 ``VDD_SW``, and one wholly outside it ``VDD``. The table gives the pad centres
 in um from the die's lower left corner, written from
-``signoff/power_sources.toml`` with the middle of the three feed points under
+``signoff/power_sources.toml`` with the middle of the five feed points under
 each pad as its centre. That file holds the feed points of the frozen
 outline, and CI compares it with those that the flow writes.
 
@@ -232,14 +233,17 @@ y \\ x     29.261   54.261   79.261   104.261  129.261  154.261  179.261  204.26
 =========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 There are 16 ``VDD``, 8 ``VDD_SW`` and 15 ``VSS`` bumps. The feed points of a
-pad lie at its centre and 5 um to either side, on M9 straps 2 um wide.
+pad lie on its five M9 straps, 2 um wide at a 4 um pitch, from 8 um west to
+8 um east of its centre. The two ``VDD`` pads of the west column at y 124.36
+and 174.36 have four, since the grid has no strap at x 37.261 there.
 
 Scan
 ----
 
 The flow stitches 40 chains by location. Each chain keeps to one clock and one
 supply (the specification, Scan). Chain counts and lengths come from the
-flow's chain report of run 011 (``scan_chains.json`` in the flow's reports).
+flow's chain report of run 012 (``scan_chains.json`` in the flow's reports),
+the same as run 011's.
 
 ========  ==========  ===============================  ==========  ==================  ==========
 chains    class       clock root                       supply      flip-flops a chain  flip-flops

@@ -93,7 +93,8 @@ def shapes_of(block, path):
 
 
 def read_pads(path, pad_size):
-    """Bump sites as {net: [(x, y)]}: the feed points under one pad share its y and lie within its width."""
+    """Bump sites as {net: [(x, y)]}: the feed points under one pad share its y and lie within its width,
+    the straps at both of its edges included."""
     sites = {}
     for line in open(path):
         found = re.match(r"^\s*(\w+)\s*=\s*\[(.*)\]\s*$", line)
@@ -105,7 +106,7 @@ def read_pads(path, pad_size):
             raise Unreadable("%s: %s has no feed point on M9" % (path, found.group(1)))
         groups = []
         for x, y in sorted(points, key=lambda point: (point[1], point[0])):
-            if groups and groups[-1][-1][1] == y and x - groups[-1][0][0] < pad_size:
+            if groups and groups[-1][-1][1] == y and x - groups[-1][0][0] <= pad_size:
                 groups[-1].append((x, y))
             else:
                 groups.append([(x, y)])
@@ -184,6 +185,14 @@ def main():
                 if other != net and any(overlap(rect, box) for rect in rects):
                     problems.append("%s pad at %s um lies over a %s strap" % (net, [microns(v) for v in box], other))
 
+    # each pad is one bump: two pads that overlap mean that the feed points were grouped wrongly
+    every_pad = sorted((box, net) for net, boxes in pads.items() for box in boxes)
+    for index, (box, net) in enumerate(every_pad):
+        for other_box, other in every_pad[index + 1:]:
+            if overlap(box, other_box):
+                problems.append("%s pad at %s um overlaps the %s pad at %s um"
+                                % (net, [microns(v) for v in box], other, [microns(v) for v in other_box]))
+
     ports = {}
     for net in sorted(pads):
         ports[net] = []
@@ -194,7 +203,7 @@ def main():
             ports[net].append(sorted(set(pieces)))
     if problems:
         for problem in problems:
-            print("handoff_lef: %s" % problem)
+            print("handoff_lef: PROBLEM %s" % problem)
         return 1
 
     top = [shape[1:] for shape in obstructions if shape[0] == args.pin_layer]
