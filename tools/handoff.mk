@@ -209,6 +209,9 @@ handoff-checks-bad: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)/flat_func_SS.tsv $(HANDOF
 	$(call handoff_wrapper,$(HANDOFF_BAD)/moved_pin.lef,$(HANDOFF_DIR)/otx_top_func_SS.lib,SS,$(HANDOFF_WORK)/func.wrapper.sdc,$(HANDOFF_BAD)/moved_pin.tsv)
 	$(HANDOFF_EXPECT_FAIL) "^PROBLEM $(HANDOFF_BAD_PIN) " $(HANDOFF_BAD)/moved_pin.rpt.log \
 	  $(call handoff_compare,$(HANDOFF_CHECKS)/flat_func_SS.tsv $(HANDOFF_BAD)/moved_pin.tsv,func SS moved pin,$(HANDOFF_BAD)/moved_pin.rpt)
+	$(HANDOFF_EXPECT_FAIL) "overlaps the" $(HANDOFF_BAD)/pads.log \
+	  python3 scripts/handoff_lef.py $(HANDOFF_WORK)/otx_top.abstract.lef --sources $(HANDOFF_SOURCES) \
+	  --pad-size 15 --out $(HANDOFF_BAD)/overlapping_pads.lef
 	$(HANDOFF_CORRUPT) arc --pin $(HANDOFF_BAD_ARC) $(HANDOFF_DIR)/otx_top_func_SS.lib $(HANDOFF_BAD)/changed_arc.lib
 	$(call handoff_wrapper,$(HANDOFF_DIR)/otx_top.lef,$(HANDOFF_BAD)/changed_arc.lib,SS,$(HANDOFF_WORK)/func.wrapper.sdc,$(HANDOFF_BAD)/changed_arc.tsv)
 	$(HANDOFF_EXPECT_FAIL) "^PROBLEM $(HANDOFF_BAD_ARC) " $(HANDOFF_BAD)/changed_arc.rpt.log \
