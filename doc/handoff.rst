@@ -154,6 +154,8 @@ LEF pins                each DEF signal pin in the LEF with the     ``m_axis_tre
                         same direction, layer, edge and             its edge
                         rectangle, each supply port on the DEF's
                         straps under a bump site
+bump sites              the abstract's writer finds no two pads     a pad of 15 um, which splits the feed
+                        that overlap                                points under one pad
 supplies                every instance on its domain's supplies     one cell of ``g_lane[2]`` on ``VDD``
                         as above, clamps on ``VDD``
 constraints             ``write_sdc`` gives the same file from      ``clk``'s reference register swapped

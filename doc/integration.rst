@@ -205,7 +205,7 @@ supply      run 012 (sign-off ``ir``)      limit at the workload's power
 ``VSS``     1.71% (12.0 mV), passes        2.4%
 ==========  =============================  ==================================
 
-Sign-off's power figure of run 011 is 150.5 mW (``runs/signoff.csv``).
+Sign-off's power figure of run 012 is 150.7 mW (``runs/signoff.csv``).
 
 Bump map
 ~~~~~~~~

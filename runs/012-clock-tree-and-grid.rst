@@ -93,11 +93,42 @@ sign-off hold, worst                        +6.3         +5.6
 sign-off clock pin slew at TT               79.9         54.4
 ==========================================  ===========  ===========
 
-The run 012 sign-off figures come from one ``signoff run --only ir,clocks`` on
-this layout. The flow's worst paths run from ``u_control.u_power.clamp_open``
+The run 012 sign-off figures come first from one ``signoff run --only
+ir,clocks`` on this layout. The whole sign-off run below passed the same two
+checks on the same layout, with the same drop and hold figures; its clock pin
+slew figure was not read out of its reports. The flow's worst paths run from ``u_control.u_power.clamp_open``
 to the scan outputs, which the flow times with ``scan_en`` free and sign-off's
 modes do not fail, and from ``m_axis_tready`` into the egress output register.
 The latter is the only setup miss of sign-off (record egress-setup.rst).
+
+Whole sign-off run
+------------------
+
+``make signoff RECORD=1`` in a clean clone of commit fdb7b4c, with an empty
+build folder, rebuilt this layout (flow setup -16.2 ps, hold +6.3 ps, overflow
+460 on 440 edges, as above) and ran ``signoff run signoff/otx.toml -j 4
+--record`` whole, in 5,656 s, then the equivalence check and the own checks.
+Its summary lines::
+
+    OPEN  slack        52 of 54 items passed, 2159 s
+            fail setup/func/SS: -0.015001 ns (at least 0), m_axis_tready to u_merge.u_egress.m_axis_tdata[38]$_DFFE_PP_/D; 155 of 61029 endpoints miss, by 0.9472 ns
+            fail setup/upper_off/SS: -0.013124 ns (at least 0), m_axis_tready to u_merge.u_egress.m_axis_tdata[38]$_DFFE_PP_/D; 140 of 36058 endpoints miss, by 0.67...
+    PASS  ir           3 of 3 items passed, 2630 s
+    PASS  gatesim      24 of 24 items passed, 3941 s
+    PASS  drc          3 of 3 items passed, 4739 s
+    PASS  mutants      2 of 2 items passed, 4986 s
+    PASS  clocks       24 of 24 items passed, 5655 s
+    SIGNOFF OPEN otx (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 27 checks that pass are lock, size, structure, design, placement, grid,
+crossings, equiv, lvs, bench, coverage, power, macros, parasitics, electrical,
+corners, rtl, ir, gatesim, routing, drc, mutants, exceptions, clocks,
+constrained, sdc and goals. The only open items are the two setup rows of the
+pending list. Hold is met everywhere, +5.6 ps at worst; sign-off's power
+figure is 150.7 mW. The run's figures are in ``runs/signoff.csv``. An earlier
+start of the same run was stopped by the kernel's out-of-memory killer after
+20 minutes; the run that finished had 24 GB of swap besides the 48 GB of
+memory.
 
 Not checked here
 ----------------
