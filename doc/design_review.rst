@@ -8,7 +8,9 @@ it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
 a second reading of the plan. A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
 given. The status column says what has been run, on the RTL frozen at commit
-2e1cfea and the layout of run 012.
+2e1cfea and the layout of run 012, judged by the whole sign-off run of
+``make signoff`` on a clean clone of commit fdb7b4c (SIGNOFF OPEN: 27 checks
+pass, only the setup misses of R2 open).
 
 .. list-table::
    :header-rows: 1
