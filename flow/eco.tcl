@@ -97,6 +97,96 @@ extract
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "eco: after the port clocks, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+
+# hold buffers on the trunk of an input port, between the pin and the rest of its logic, delay every
+# path from that port. Where those paths miss setup, the buffers come out, and the rounds below pad
+# hold at the loads that need it, which the repair only does where setup has room. On run 012 one
+# such buffer (hold33777, 17.9 ps at SS) sat ahead of the 300 loads of m_axis_tready, whose worst
+# path missed setup by 15.0 ps at sign-off while its own hold slack was 36.6 ps at FF; the loads
+# that bound hold were others, with 7.9 ps.
+proc trunk_hold_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|hclk|scan_en|scan_mode|rst_n|hresetn)$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+      set out [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+      set pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
+      if {[get_property $pin slack_max] >= 0} break
+      lappend found [list [$inst getName] [$bterm getName] [$net getName] [[$out getNet] getName]]
+      set net [$out getNet]
+    }
+  }
+  return $found
+}
+set trunk [trunk_hold_buffers]
+if {[llength $trunk]} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set nets {}
+  foreach item $trunk {
+    lassign $item name port in_net out_net
+    puts "eco: trunk hold buffer $name on $port taken out"
+    lappend nets $in_net $out_net
+  }
+  remove_buffers {*}[lmap item $trunk { lindex $item 0 }]
+  foreach name [lsort -unique $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  legalize
+  set changed [unroute_changed $before]
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: [llength $trunk] trunk hold buffers out, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+
+  # the loads whose hold the trunk buffer kept get a delay cell at their own pin, the smallest that
+  # restores the margin, so that the rounds below have no hold to repair on the trunk's branches
+  set margin $::env(OTX_ECO_HOLD_MARGIN)
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set padded 0
+  foreach item $trunk {
+    set port [lindex $item 1]
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set need [expr {$margin - [get_property $path slack]}]
+      set cell [expr {$need < 6.0 ? "BUFx2_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name trunk_hold -net_name trunk_hold
+      puts "eco: [get_full_name $pin] short of hold by [format %.1f $need] ps, $cell at its pin"
+      incr padded
+    }
+  }
+  legalize
+  set changed [unroute_changed $before]
+  global_route -end_incremental
+  if {$changed} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: $padded loads padded for hold, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+  if {$setup < 0 || $hold < 0} {
+    set rounds [expr {min($rounds, $::env(OTX_ECO_ROUNDS) - 2)}]
+  }
+}
 if {$setup < 0 || $hold < 0} {
   set rounds [expr {min($rounds, $::env(OTX_ECO_ROUNDS) - 2)}]
 }
