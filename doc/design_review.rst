@@ -8,9 +8,9 @@ it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
 a second reading of the plan. A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
 given. The status column says what has been run, on the RTL frozen at commit
-2e1cfea and the layout of run 012, judged by the whole sign-off run of
-``make signoff`` on a clean clone of commit fdb7b4c (SIGNOFF OPEN: 27 checks
-pass, only the setup misses of R2 open).
+2e1cfea and the layout of run 014, judged by the whole sign-off run of
+``make signoff`` on a clean clone of commit 02fb874 (SIGNOFF OPEN: 27 checks
+pass, only setup open, by up to 4.2 ps; see R2).
 
 .. list-table::
    :header-rows: 1
@@ -42,16 +42,15 @@ pass, only the setup misses of R2 open).
      - sign-off slack and port budgets in ``func`` and ``upper_off``
      - open: the egress output register loads on ``m_axis_tready`` through a
        multiplexer, because a clock gate on it missed its enable check by
-       72 ps in run 005. In run 012 every setup miss of sign-off runs from
-       ``m_axis_tready`` into that register (-15.0 ps in ``func``, -13.1 ps in
-       ``upper_off``), with the register clocked at the mean arrival. The
-       select's fan-out of 300 and the derates between far clock branches do
-       not fit the 35% budget. Two output banks behind a registered select
-       (run 013, a trial not kept) took ``m_axis_tready`` to 10 registers but
-       missed by -31.5 ps into the select and -25.8 ps from it to
-       ``m_axis_tdata`` in the flow's timing, so the output stage stays as
-       frozen and the miss is listed after three attempts
-       (``runs/egress-setup.rst``, ``runs/013-egress-output-banks.rst``)
+       72 ps in run 005. In run 012 every setup miss that sign-off named ran
+       from ``m_axis_tready`` into that register (-15.0 ps in ``func``,
+       -13.1 ps in ``upper_off``). Port registers at the mean (runs 011 and
+       012) and two output banks behind a registered select (run 013, a trial
+       not kept) missed. Run 014 took out a hold buffer that sat on the port's
+       trunk ahead of all 300 loads and padded hold at the few loads that need
+       it: ``m_axis_tready`` now misses by -0.7 ps in ``func`` and meets in
+       ``upper_off``, and the worst misses are others within -4.2 ps that it had
+       hidden (``runs/egress-setup.rst``, ``runs/014-trunk-hold-buffer.rst``)
    * - R3
      - The units as first described needed 10,000 to 18,000 cells a lane, past
        what one sign-off run can hold with eight lanes.
@@ -119,7 +118,7 @@ pass, only the setup misses of R2 open).
      - The flow sets M8, M9 and V8 resistance from the kit's extraction
        figures, and the east strip is 30 um wide with a bump column.
      - sign-off ``ir`` on ``VDD`` and ``VDD_SW``, the flow's own drop report
-     - sign-off's ``ir`` on run 012 passes: 1.86% on ``VDD``, 1.06% on
+     - sign-off's ``ir`` on runs 012 and 014 passes: 1.86% on ``VDD``, 1.06% on
        ``VDD_SW`` and 1.71% on ``VSS`` against 2.4%, with five M9 straps under
        each pad and M8 straps every 6.25 um a net
        (``runs/012-clock-tree-and-grid.rst``)

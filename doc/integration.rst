@@ -7,13 +7,13 @@ dispatch, merge and control are on ``VDD``. Lanes 2 and 3 sit in a region in
 the upper half of the core on ``VDD_SW``, which the chip's power controller
 switches. The block needs two clocks, two resets, three supplies from the
 chip's bumps and that controller. Its ports and registers are given in the
-interface specification, and the figures below are those of layout run 012,
-the layout of release 1.0 (commit fdb7b4c), unless another source is named.
+interface specification, and the figures below are those of layout run 014,
+the layout of release 1.0 (commit 02fb874), unless another source is named.
 
-The block is not signed off. Run 012 misses setup at ``m_axis_tready`` at SS
-(-15.0 ps in ``func``, -13.1 ps in ``upper_off``), listed with its figure and
-cause in ``signoff/pending``; every other sign-off check that has run on it
-passes (the README, Release 1.0).
+The block is not signed off. Run 014 misses setup at SS by up to 4.2 ps at 8
+endpoints in ``func`` and 3.2 ps at 4 in ``upper_off``, listed with their
+figures and causes in ``signoff/pending``; every other sign-off check passes
+(the README, Release 1.0).
 
 Clocks and resets
 -----------------
@@ -198,14 +198,14 @@ which is one flat level, takes the whole 3% as its share from its feed points.
 The chip must budget its own drop above the bumps on top of it.
 
 ==========  =============================  ==================================
-supply      run 012 (sign-off ``ir``)      limit at the workload's power
+supply      run 014 (sign-off ``ir``)      limit at the workload's power
 ==========  =============================  ==================================
 ``VDD``     1.86% (13.0 mV), passes        2.4%
 ``VDD_SW``  1.06% (7.5 mV), passes         2.4%
 ``VSS``     1.71% (12.0 mV), passes        2.4%
 ==========  =============================  ==================================
 
-Sign-off's power figure of run 012 is 150.7 mW (``runs/signoff.csv``).
+Sign-off's power figure of run 014 is 150.7 mW (``runs/signoff.csv``).
 
 Bump map
 ~~~~~~~~
@@ -242,8 +242,8 @@ Scan
 
 The flow stitches 40 chains by location. Each chain keeps to one clock and one
 supply (the specification, Scan). Chain counts and lengths come from the
-flow's chain report of run 012 (``scan_chains.json`` in the flow's reports),
-the same as run 011's.
+flow's chain report of run 014 (``scan_chains.json`` in the flow's reports),
+the same as those of runs 011 and 012.
 
 ========  ==========  ===============================  ==========  ==================  ==========
 chains    class       clock root                       supply      flip-flops a chain  flip-flops
@@ -278,8 +278,8 @@ on. Both clocks run at the shift period of 5.0 ns. ``scan_mode`` is set, then
 ``scan_en``, and the chains are shifted. The ``shift`` constraints time the
 shift with both ``scan_en`` and ``scan_mode`` at 1. Capture cycles
 (``scan_en`` low with ``scan_mode`` high) are not a mode of the constraints.
-The shift simulation of the final netlist of run 011 (``make gate-scan``)
-passes on all 40 chains.
+The shift simulation of the final netlist (``make gate-scan``) passes on all
+40 chains of run 014, in the own checks of the release's ``make signoff``.
 
 Memory BIST
 -----------
@@ -314,8 +314,9 @@ The test runs as follows:
    and enable the lanes.
 
 While a lane is under test, a descriptor write to it and a new start answer
-ERROR. The test passed on the final netlist of run 011, on all four lanes
-(run record Memory test of the final netlist).
+ERROR. The test passed on the final netlist of run 014 (``make gate-bist`` in
+the own checks of the release's ``make signoff``), on all four lanes; the run
+record Memory test of the final netlist has the lines of earlier runs.
 
 Timing model and constraints
 ----------------------------
@@ -376,8 +377,9 @@ SPEF                     SS and FF
 =======================  ==================================================================
 
 The power-off simulation of the final netlist runs with ``make gate-power``,
-and its result on run 011 is in the run record Power-off simulation of the
-final netlist.
+and it passed on run 014 in the own checks of the release's ``make signoff``;
+the run record Power-off simulation of the final netlist has the lines of
+earlier runs.
 
 Pin orders
 ----------

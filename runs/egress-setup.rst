@@ -47,10 +47,14 @@ run 013    two output banks behind a registered        -31.5 ps     not run
            select (RTL trial, flow's timing only;      (input),
            ``013-egress-output-banks.rst``)            -25.8 ps
                                                        (output)
+run 014    the hold buffer on the port's trunk taken   -0.7 ps      meets
+           out, hold padded at the loads that need it
+           (``014-trunk-hold-buffer.rst``)
 =========  ==========================================  ===========  ============
 
 Runs 011 and 012 were judged by whole sign-off runs, run 013 by the flow's
-timing of its routed layout alone.
+timing of its routed layout alone, run 014 by sign-off's slack check and then
+a whole sign-off run.
 
 Both sides in the whole sign-off run
 ------------------------------------
@@ -81,6 +85,13 @@ later clock could add at most 13.9 ps there, before derates, against the
 15.0 ps it misses by, and would leave the window no margin. Nor can the
 path lose its hold buffer: the same paths keep only 9.3 to 11.3 ps of hold
 slack.
+
+What the first three attempts left out is in the path itself: 17.9 ps of it
+was a hold buffer on the port's trunk, ahead of all 300 loads, although the
+worst of them had 36.6 ps of hold slack at FF. Run 014 takes it out and pads
+only the loads that need hold, and the miss falls to -0.7 ps in ``func`` and
+meets in ``upper_off``. The rest of this section was written before run 014
+and states what limited the first three attempts.
 
 The select of 300 register inputs does not fit the input budget with the
 derates between two far clock branches, and run 013 showed that moving the

@@ -149,12 +149,22 @@ are in this folder.
      - 0
      -
      - 154,731
+   * - 014 trunk hold buffer out of ``m_axis_tready`` (ECO stage)
+     - 02fb874
+     - GDS
+     - -16.3
+     - -0.18
+     - +4.6
+     - 460 tracks on 440 edges, all with free tracks
+     - 0
+     -
+     - 152,305
 
 Analyses across runs
 --------------------
 
 ``egress-setup.rst`` follows the setup misses at ``m_axis_tready`` through runs
-011 to 013. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
+011 to 014. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
 records a trial of scan chains ordered by clock leaf.
 
 Gate-level runs

@@ -4,7 +4,7 @@ otx,bench_latency_cycles,45
 otx,bench_order_interval_cycles,7.237
 otx,bench_power_from_ns,8089.31
 otx,bench_power_to_ns,8801.95
-otx,cell_area_um2,22860.9
+otx,cell_area_um2,22881.4
 otx,core_area_um2,56881.4
 otx,die_area_um2,58915.1
 otx,excepted_endpoints,1116
@@ -13,8 +13,8 @@ otx,hold_slack_ns,0.005635
 otx,lane_cycles_per_order,28.948
 otx,max_delays_ns,0.68
 otx,period_ns,0.68
-otx,power_mw,150.664
-otx,setup_slack_ns,-0.015001
+otx,power_mw,150.687
+otx,setup_slack_ns,-0.004213
 otx,synth_cells,119043
 otx,timed_endpoints,159216
-otx,wire_length_um,1.18184e+06
+otx,wire_length_um,1.18187e+06
