@@ -80,6 +80,15 @@ export OTX_CTS_ARGS ?=
 export OTX_ECO_ROUNDS ?= 6
 export OTX_ECO_HOLD_MARGIN ?= 3
 
+# setup is repaired again in sign-off's modes, one after the other, at the slow corner, to this margin:
+# on run 014, with the port budgets counted as sign-off counts them, the flow read the 20 worst endpoints
+# of each mode from 11.9 ps worse to 2.9 ps better than sign-off (runs/015-eco-in-signoff-modes.rst),
+# so the margin is the largest gap in the flow's favour and 3 ps on top
+export OTX_ECO_SETUP_MARGIN ?= 6
+export OTX_CONSTRAINTS_DIR = $(OTX_ROOT)/constraints
+# delay cells of hold repair on paths within this many ps of setup are taken out where hold has room
+export OTX_ECO_SURPLUS_SETUP ?= 8
+
 # port registers stand within this many ps of the mean clock arrival, after the tree and again on
 # the routed and extracted design
 export OTX_PORT_CLOCK_TOLERANCE = 10

@@ -187,6 +187,48 @@ if {[llength $trunk]} {
     set rounds [expr {min($rounds, $::env(OTX_ECO_ROUNDS) - 2)}]
   }
 }
+# delay cells that hold repair left on paths short of setup, where the routed design no longer needs
+# their hold, come out (flow/hold_surplus.tcl); a hold repair after the setup stages pads what falls short
+source $::env(OTX_FLOW_DIR)/hold_surplus.tcl
+set surplus [hold_surplus_cells $::env(OTX_ECO_SURPLUS_SETUP) $::env(OTX_ECO_HOLD_MARGIN)]
+if {[llength $surplus]} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set nets {}
+  foreach item $surplus {
+    lassign $item name delay slack
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    puts [format "eco: surplus hold cell %s (%s), %.1f ps at the slow corner, hold slack %.1f ps" \
+            $name [[$inst getMaster] getName] $delay $slack]
+  }
+  set names [lmap item $surplus { lindex $item 0 }]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  foreach name [lsort -unique $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  legalize
+  set changed [unroute_changed $before]
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "eco: [llength $surplus] surplus hold cells out, setup [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+}
+
 if {$setup < 0 || $hold < 0} {
   set rounds [expr {min($rounds, $::env(OTX_ECO_ROUNDS) - 2)}]
 }
