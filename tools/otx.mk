@@ -32,22 +32,25 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(wildcard constraints/*.sdc)
 # layout: the ORFS flow on the synthesized netlist, one stage a call, each stage's database kept;
 # the ECO stage repairs by the router's own routed-timing repair (ECO_HOOK= leaves the flow's rounds)
 ECO_HOOK ?= tools/routed_repair.tcl
+ECO_SETUP_HOOK ?= tools/routed_setup_repair.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   NUM_CORES=$(NUM_CORES) \
-  $(if $(ECO_HOOK),OTX_ECO_HOOK=$(CURDIR)/$(ECO_HOOK))
+  $(if $(ECO_HOOK),OTX_ECO_HOOK=$(CURDIR)/$(ECO_HOOK)) \
+  $(if $(ECO_SETUP_HOOK),OTX_ECO_SETUP_HOOK=$(CURDIR)/$(ECO_SETUP_HOOK))
 
 FLOW_STAGES := yosys 1_synth \
   2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc \
-  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc 5_4_eco \
+  4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc 5_4_eco 5_5_eco_func 5_6_eco_upper_off 5_7_eco_hold \
   6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 
 # stages that run the project's own script in place of the stock one
-FLOW_OWN_SCRIPTS := 4_1_cts:flow/cts.tcl 5_1_grt:flow/global_route.tcl 5_4_eco:flow/eco.tcl
+FLOW_OWN_SCRIPTS := 4_1_cts:flow/cts.tcl 5_1_grt:flow/global_route.tcl 5_4_eco:flow/eco.tcl \
+  5_5_eco_func:flow/eco_func.tcl 5_6_eco_upper_off:flow/eco_upper_off.tcl 5_7_eco_hold:flow/eco_hold.tcl
 
 # make flow FROM=2_4_floorplan_pdn restarts from that stage
 FROM ?= yosys
@@ -75,7 +78,7 @@ FLOW_KEY_INPUTS = $(SYNTH_NETLIST) $(sort $(wildcard flow/* constraints/*.sdc))
 flow-key:
 	@( sha256sum $(FLOW_KEY_INPUTS) | sed 's|  $(CURDIR)/|  |'; \
 	  echo "stages $(FLOW_STAGES)"; echo "own $(FLOW_OWN_SCRIPTS)"; echo "flow $(FLOW_HOME)"; \
-	  echo "threads $(NUM_CORES)"; $(if $(ECO_HOOK),sha256sum $(ECO_HOOK);) $(LAYPNR) -version 2>&1 | head -1 ) | sha256sum | cut -c1-64
+	  echo "threads $(NUM_CORES)"; $(if $(ECO_HOOK),sha256sum $(ECO_HOOK);) $(if $(ECO_SETUP_HOOK),sha256sum $(ECO_SETUP_HOOK);) $(LAYPNR) -version 2>&1 | head -1 ) | sha256sum | cut -c1-64
 
 flow-to-gds: $(SYNTH_NETLIST)
 	@key=$$($(MAKE) --no-print-directory -s -f tools/otx.mk flow-key) && test -n "$$key"; \
@@ -162,9 +165,21 @@ FINAL_CHECKS := $(FLOW_WORK)/reports/final_checks.json
 FINAL_LOG := $(FLOW_WORK)/reports/final_checks.log
 
 .PHONY: flow-final check-final-bad
+# timing in sign-off's modes one corner a session, and the view with scan_en free for hold
+FINAL_TIMING_VIEWS := func:slow func:fast upper_off:slow upper_off:fast free:slow_fast
+
 flow-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_checks.tcl RUN_LOG_NAME_STEM=final_checks \
 	  OTX_REPORT_DIR=$(FLOW_WORK)/reports > $(FINAL_LOG) 2>&1 || (tail -20 $(FINAL_LOG); exit 1)
+	@set -e; $(foreach item,$(FINAL_TIMING_VIEWS),\
+	  view=$(word 1,$(subst :, ,$(item))); corners="$(subst _, ,$(word 2,$(subst :, ,$(item))))"; \
+	  rm -f $(FLOW_WORK)/reports/final_timing_$(subst :,_,$(item)).json; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=final_timing_$(subst :,_,$(item)) \
+	    OTX_REPORT_DIR=$(FLOW_WORK)/reports OTX_TIMING_VIEW=$$view CORNERS="$$corners" \
+	    > $(FLOW_WORK)/reports/final_timing_$(subst :,_,$(item)).log 2>&1 || \
+	    (tail -20 $(FLOW_WORK)/reports/final_timing_$(subst :,_,$(item)).log; exit 1);)
+	python3 scripts/merge_final_timing.py $(FINAL_CHECKS) \
+	  $(foreach item,$(FINAL_TIMING_VIEWS),$(FLOW_WORK)/reports/final_timing_$(subst :,_,$(item)).json)
 	cat $(FINAL_CHECKS)
 
 check-final-%:
