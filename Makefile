@@ -102,11 +102,11 @@ ci:
 
 # the level from a clean checkout to GDS, every check of sign-off, then the project's own checks;
 # sign-off, the longest step, comes right after the layout; RECORD=1 writes the run's main
-# figures to runs/signoff.csv
+# figures to runs/signoff.csv, and RELEASE=1 runs sign-off with the release bars (nothing may be open)
 signoff:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  route "$(MAKE) route" \
-	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record)" \
+	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)" \
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
