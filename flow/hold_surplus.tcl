@@ -8,9 +8,21 @@
 # corner has less than margin_setup of slack, the delay cells on that path (HB* masters, or buffers that
 # hold repair named hold*) whose removal keeps every hold check through them above margin_hold, by their
 # own delay at the slow corner, which is larger than at the fast one. Returns {name delay_ps slack_ps}.
+# A cell on a port's own net stays: it is the port's buffer, which sign-off's electrical check wants at
+# every port that switches; taken out, a port may drive logic directly (run 015's first layout left
+# s_axis_tlast and s_axis_tdata[205] so).
+proc hold_surplus_on_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
 proc hold_surplus_delay_cell {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[hold_surplus_on_port $inst]} { return 0 }
   if {[string match HB* $master]} { return 1 }
   if {[regexp {^(hold|trunk_hold)\d*$} $name] && [string match BUF* $master]} { return 1 }
   return 0
