@@ -102,7 +102,8 @@ ci:
 
 # the level from a clean checkout to GDS, every check of sign-off, then the project's own checks;
 # sign-off, the longest step, comes right after the layout; RECORD=1 writes the run's main
-# figures to runs/signoff.csv, and RELEASE=1 runs sign-off with the release bars (nothing may be open)
+# figures to runs/signoff.csv; RELEASE=1 runs sign-off with the release bars (nothing may be open), which
+# sign-off refuses together with RECORD=1, so the release is a run of its own
 signoff:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \

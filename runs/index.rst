@@ -159,12 +159,24 @@ are in this folder.
      - 0
      -
      - 152,305
+   * - 015 ECO setup in sign-off's modes, surplus hold cells out
+       (``015-eco-in-signoff-modes.rst``)
+     - 49a9cdd
+     - GDS
+     - +2.7 (``func``), +6.4 (``upper_off``), sign-off's modes at the slow
+       corner, ports counted as sign-off counts them
+     - 0
+     - +5.4
+     - 460 tracks on 440 edges, all with free tracks
+     - 0
+     -
+     - 152,475
 
 Analyses across runs
 --------------------
 
 ``egress-setup.rst`` follows the setup misses at ``m_axis_tready`` through runs
-011 to 014. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
+011 to 015. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
 records a trial of scan chains ordered by clock leaf.
 
 Gate-level runs
