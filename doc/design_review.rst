@@ -8,9 +8,9 @@ it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
 a second reading of the plan. A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
 given. The status column says what has been run, on the RTL frozen at commit
-2e1cfea and the layout of run 014, judged by the whole sign-off run of
-``make signoff`` on a clean clone of commit 02fb874 (SIGNOFF OPEN: 27 checks
-pass, only setup open, by up to 4.2 ps; see R2).
+2e1cfea and the layout of run 015, judged by the whole sign-off run of
+``make signoff`` on a clean clone of commit f235d9d (SIGNOFF PASS: 28 checks
+pass, six have nothing to judge).
 
 .. list-table::
    :header-rows: 1
@@ -40,17 +40,16 @@ pass, only setup open, by up to 4.2 ps; see R2).
        ``m_axis_tready`` drives only that stage's load enable and the FIFO's
        read pointer.
      - sign-off slack and port budgets in ``func`` and ``upper_off``
-     - open: the egress output register loads on ``m_axis_tready`` through a
-       multiplexer, because a clock gate on it missed its enable check by
-       72 ps in run 005. In run 012 every setup miss that sign-off named ran
-       from ``m_axis_tready`` into that register (-15.0 ps in ``func``,
-       -13.1 ps in ``upper_off``). Port registers at the mean (runs 011 and
-       012) and two output banks behind a registered select (run 013, a trial
-       not kept) missed. Run 014 took out a hold buffer that sat on the port's
-       trunk ahead of all 300 loads and padded hold at the few loads that need
-       it: ``m_axis_tready`` now misses by -0.7 ps in ``func`` and meets in
-       ``upper_off``, and the worst misses are others within -4.2 ps that it had
-       hidden (``runs/egress-setup.rst``, ``runs/014-trunk-hold-buffer.rst``)
+     - closed at +3.3 ps in ``func`` and +4.1 ps in ``upper_off`` at SS (run
+       015), the smallest margin in the block: the egress output register
+       loads on ``m_axis_tready`` through a multiplexer, because a clock gate
+       on it missed its enable check by 72 ps in run 005. In run 012 every
+       setup miss that sign-off named ran from ``m_axis_tready`` into that
+       register (-15.0 ps). Port registers at the mean (runs 011, 012) and two
+       output banks (run 013, not kept) missed; run 014 took a hold buffer off
+       the port's trunk (-0.7 ps); run 015 repaired setup in sign-off's own
+       modes with the port budgets counted as sign-off counts them
+       (``runs/egress-setup.rst``, ``runs/015-eco-in-signoff-modes.rst``)
    * - R3
      - The units as first described needed 10,000 to 18,000 cells a lane, past
        what one sign-off run can hold with eight lanes.

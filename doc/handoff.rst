@@ -6,9 +6,8 @@ writes its views into ``build/handoff`` from the routed layout of the flow
 (``6_final.odb``, ``.def`` and ``.gds``). ``HANDOFF_FLOW`` names another
 results folder, and ``HANDOFF_RUN`` the run that the pin order names. The
 figures below are from layout run 015, the layout of release 1.1, as ``make
-route`` and ``make handoff`` built it in a clean clone of commit 324a33f, unless
-a paragraph names another run. The release's whole sign-off run, in another
-clean clone of that commit, built a byte-identical DEF. Every view must be written again after
+route`` and ``make handoff`` built it in the clean clone of commit f235d9d of
+the release's whole sign-off run, unless a paragraph names another run. Every view must be written again after
 a new layout, because the constraints, the models and the pin order all belong
 to the layout they were read from.
 
@@ -58,7 +57,7 @@ An instance named under ``g_lane[2]``, ``g_lane[3]`` or ``g_half[1]`` is in
 ``PD_AON`` on ``VDD``. Cells that layout added (taps, fill, repair and clock
 buffers) carry no hierarchy in their names. They belong to ``PD_UPPER`` if the
 DEF has them in the group ``VDD_SW`` or inside its region. On run 015,
-102,743 instances are on ``VDD_SW`` and 188,577 on ``VDD``, every one on
+102,744 instances are on ``VDD_SW`` and 188,558 on ``VDD``, every one on
 ``VSS``, and all 337 clamps on ``VDD``.
 
 Constraints
@@ -85,7 +84,7 @@ mode       reference registers on run 015
 =========  =================================================================
 func       ``clk``: ``g_lane[1].u_lane.u_render.u_convert.state_q[5][96]``,
            ``hclk``: ``u_control.u_ahb.reply_rdata[16]``
-upper_off  ``clk``: ``u_merge.u_egress.u_fifo.g_entry[9].value[166]``,
+upper_off  ``clk``: ``u_merge.u_egress.u_fifo.g_entry[9].value[133]``,
            ``hclk``: as in ``func``
 shift      as in ``func``
 =========  =================================================================
@@ -183,22 +182,22 @@ Comparison on run 015
 
 Largest difference of the model's slack from the flat layout's, setup and
 then hold, in ps, over the ports of each class (``make handoff-check`` in the
-clean clone of commit 324a33f; 1,595 slacks at 808 ports in ``func``, 1,531 in
-``upper_off``, the largest difference -11.1 ps against the tolerance of
+clean clone of commit f235d9d; 1,595 slacks at 808 ports in ``func``, 1,531 in
+``upper_off``, the largest difference -11.3 ps against the tolerance of
 15 ps):
 
 ==================  ================  ================  ================  ================
 ports               func SS           func FF           upper_off SS      upper_off FF
 ==================  ================  ================  ================  ================
-ingress inputs      -11.1 / +9.8      -7.9 / +7.1       -11.1 / +9.8      -7.9 / +7.1
+ingress inputs      -11.3 / +10.0     -7.9 / +7.1       -11.3 / +10.0     -7.9 / +7.1
 ``s_axis_tready``   -0.5 / -0.1       -0.3 / +0.0       -0.5 / -0.1       -0.3 / +0.0
 egress outputs      -1.0 / +0.2       -0.6 / +0.2       -1.0 / +0.2       -0.6 / +0.2
 ``m_axis_tready``   -0.0 / -0.1       -0.0 / -0.0       -0.0 / -0.1       -0.0 / -0.0
-AHB inputs          -3.1 / +3.1       -2.5 / -1.8       -3.1 / +3.1       -2.5 / -1.8
+AHB inputs          -3.0 / +3.1       -2.5 / -1.8       -3.0 / +3.1       -2.5 / -1.8
 AHB outputs         -2.3 / +1.7       -2.2 / +1.8       -2.3 / +1.7       -2.2 / +1.8
-``pwr_sw_good``     -1.7 / +1.6       -1.3 / +0.9       -1.7 / +1.6       -1.3 / +0.9
-``pwr_sw_req``      -1.4 / +1.4       -1.9 / +1.5       -1.4 / +1.4       -1.9 / +1.5
-``scan_in``         -10.5 / +9.6      -7.9 / +6.7       -10.5 / +9.1      -7.9 / +6.7
+``pwr_sw_good``     -1.8 / +1.6       -1.4 / +0.9       -1.8 / +1.6       -1.4 / +0.9
+``pwr_sw_req``      -1.5 / +1.4       -1.9 / +1.5       -1.5 / +1.4       -1.9 / +1.5
+``scan_in``         -11.0 / +9.8      -8.1 / +7.0       -11.0 / +9.8      -8.1 / +7.0
 ``scan_out``        -2.1 / +1.7       -2.1 / +1.7       -2.1 / +1.7       -2.1 / +1.7
 ``rst_n``           -1.6              -1.5              -1.6              -1.5
 ==================  ================  ================  ================  ================
@@ -209,7 +208,7 @@ on inputs whose net runs far into the block (``s_axis_tdata``, ``scan_in``).
 The model gives such a pin the whole net as one capacitance (on run 011 up to 32 fF, at
 ``scan_in[23]``), which slows the driver more than the resistive net of the
 flat layout does.
-Hold at those inputs can therefore be up to 9.8 ps (SS) better in the model
+Hold at those inputs can therefore be up to 10.0 ps (SS) better in the model
 than in the layout (11.4 ps on run 011), and the chip should keep that much
 hold margin there. In ``make handoff-check-bad`` on run 015 the moved pin read
 -59.3 ps in setup at ``m_axis_tready``, and the changed arc +23.7 ps in hold at

@@ -7,13 +7,14 @@ dispatch, merge and control are on ``VDD``. Lanes 2 and 3 sit in a region in
 the upper half of the core on ``VDD_SW``, which the chip's power controller
 switches. The block needs two clocks, two resets, three supplies from the
 chip's bumps and that controller. Its ports and registers are given in the
-interface specification, and the figures below are those of layout run 014,
-the layout of release 1.0 (commit 02fb874), unless another source is named.
+interface specification, and the figures below are those of layout run 015,
+the layout of release 1.1 (commit f235d9d), unless another source is named.
 
-The block is not signed off. Run 014 misses setup at SS by up to 4.2 ps at 8
-endpoints in ``func`` and 3.2 ps at 4 in ``upper_off``, listed with their
-figures and causes in ``signoff/pending``; every other sign-off check passes
-(the README, Release 1.0).
+Run 015 is signed off: its whole sign-off run ended in SIGNOFF PASS (the
+README, Release 1.1). Its smallest setup margin is +3.3 ps at SS, from
+``m_axis_tready`` into the egress output register, and its smallest hold
+margin +5.6 ps at FF, both in the block alone; the chip's flat timing must
+confirm them.
 
 Clocks and resets
 -----------------
@@ -198,14 +199,14 @@ which is one flat level, takes the whole 3% as its share from its feed points.
 The chip must budget its own drop above the bumps on top of it.
 
 ==========  =============================  ==================================
-supply      run 014 (sign-off ``ir``)      limit at the workload's power
+supply      run 015 (sign-off ``ir``)      limit at the workload's power
 ==========  =============================  ==================================
 ``VDD``     1.86% (13.0 mV), passes        2.4%
 ``VDD_SW``  1.06% (7.5 mV), passes         2.4%
 ``VSS``     1.71% (12.0 mV), passes        2.4%
 ==========  =============================  ==================================
 
-Sign-off's power figure of run 014 is 150.7 mW (``runs/signoff.csv``).
+Sign-off's power figure of run 015 is 150.7 mW (``runs/signoff.csv``).
 
 Bump map
 ~~~~~~~~
@@ -242,8 +243,8 @@ Scan
 
 The flow stitches 40 chains by location. Each chain keeps to one clock and one
 supply (the specification, Scan). Chain counts and lengths come from the
-flow's chain report of run 014 (``scan_chains.json`` in the flow's reports),
-the same as those of runs 011 and 012.
+flow's chain report of run 015 (``scan_chains.json`` in the flow's reports),
+the same as those of runs 011 to 014.
 
 ========  ==========  ===============================  ==========  ==================  ==========
 chains    class       clock root                       supply      flip-flops a chain  flip-flops
@@ -279,7 +280,7 @@ on. Both clocks run at the shift period of 5.0 ns. ``scan_mode`` is set, then
 shift with both ``scan_en`` and ``scan_mode`` at 1. Capture cycles
 (``scan_en`` low with ``scan_mode`` high) are not a mode of the constraints.
 The shift simulation of the final netlist (``make gate-scan``) passes on all
-40 chains of run 014, in the own checks of the release's ``make signoff``.
+40 chains of run 015, in the own checks of the release's ``make signoff``.
 
 Memory BIST
 -----------
@@ -314,7 +315,7 @@ The test runs as follows:
    and enable the lanes.
 
 While a lane is under test, a descriptor write to it and a new start answer
-ERROR. The test passed on the final netlist of run 014 (``make gate-bist`` in
+ERROR. The test passed on the final netlist of run 015 (``make gate-bist`` in
 the own checks of the release's ``make signoff``), on all four lanes; the run
 record Memory test of the final netlist has the lines of earlier runs.
 
@@ -377,7 +378,7 @@ SPEF                     SS and FF
 =======================  ==================================================================
 
 The power-off simulation of the final netlist runs with ``make gate-power``,
-and it passed on run 014 in the own checks of the release's ``make signoff``;
+and it passed on run 015 in the own checks of the release's ``make signoff``;
 the run record Power-off simulation of the final netlist has the lines of
 earlier runs.
 

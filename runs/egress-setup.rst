@@ -50,7 +50,7 @@ run 013    two output banks behind a registered        -31.5 ps     not run
 run 014    the hold buffer on the port's trunk taken   -0.7 ps      meets
            out, hold padded at the loads that need it
            (``014-trunk-hold-buffer.rst``)
-run 015    setup repaired in sign-off's modes, port    @@EG_F@@      @@EG_U@@
+run 015    setup repaired in sign-off's modes, port    +3.3 ps      +4.1 ps
            delays counted as sign-off counts them
            (``015-eco-in-signoff-modes.rst``)
 =========  ==========================================  ===========  ============
@@ -58,7 +58,7 @@ run 015    setup repaired in sign-off's modes, port    @@EG_F@@      @@EG_U@@
 Runs 011 and 012 were judged by whole sign-off runs, run 013 by the flow's
 timing of its routed layout alone, runs 014 and 015 by sign-off's slack check
 and then a whole sign-off run. On run 015 the ECO's setup stage in ``func``
-stopped at +4.5 ps in its own view on these paths: its repair found no further
+stopped at +5.6 ps in its own view on these paths: its repair found no further
 step worth the area, and the registers' clocks are already about 21 ps after
 the mean, of the 34 ps that the clocks check allows.
 

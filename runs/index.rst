@@ -161,16 +161,16 @@ are in this folder.
      - 152,305
    * - 015 ECO setup in sign-off's modes, surplus hold cells out
        (``015-eco-in-signoff-modes.rst``)
-     - 49a9cdd
-     - GDS
-     - +2.7 (``func``), +6.4 (``upper_off``), sign-off's modes at the slow
+     - f235d9d
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +3.35 (``func``), +4.4 (``upper_off``), sign-off's modes at the slow
        corner, ports counted as sign-off counts them
      - 0
-     - +5.4
+     - +4.7
      - 460 tracks on 440 edges, all with free tracks
      - 0
      -
-     - 152,475
+     - 152,476
 
 Analyses across runs
 --------------------
