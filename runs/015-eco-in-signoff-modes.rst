@@ -448,3 +448,13 @@ A shorter clock distribution from the clock pins to the tiles and strips
 (trunk buffers at the tile centres) was not built: every mode meets at every
 corner, and the one path under 3 ps at SS is ``m_axis_tready``, whose limit is
 its own logic and the clock window of its register, not the insertion delay.
+
+Release run
+-----------
+
+``signoff run signoff/otx.toml --release -j 4`` in the same clone after the
+whole run, a run of its own (sign-off refuses ``--release`` with
+``--record``), about 100 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS otx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
