@@ -87,7 +87,9 @@ OWN_CHECKS = \
 	  sources "$(MAKE) -f tools/otx.mk check-sources" \
 	  sources_bad "$(MAKE) -f tools/otx.mk check-sources-bad" \
 	  delay_cells "$(MAKE) -f tools/otx.mk delay-cells" \
-	  delay_cells_bad "tests/cases/delay_cells_bad/expect_fail.sh"
+	  delay_cells_bad "tests/cases/delay_cells_bad/expect_fail.sh" \
+	  clock_tree "$(MAKE) -f tools/otx.mk clock-tree" \
+	  clock_tree_bad "tests/cases/clock_tree_bad/expect_fail.sh"
 
 checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
