@@ -209,3 +209,18 @@ delay-cells:
 	  (tail -20 $(DELAY_REPORTS)/delay_cells_$(DELAY_STAGE).log; exit 1)
 	python3 scripts/delay_cells.py $(DELAY_REPORTS)/delay_cells_$(DELAY_STAGE).json > $(DELAY_REPORTS)/delay_cells_$(DELAY_STAGE).rst
 	cat $(DELAY_REPORTS)/delay_cells_$(DELAY_STAGE).rst
+
+# the clk tree by area of the die, where the launch and capture clocks of the worst hold paths
+# part, and the clock gates, on one stage's database (4_1_cts, 5_1_grt, 5_route or 6_final)
+CLOCK_STAGE ?= 6_final
+CLOCK_REPORTS := $(FLOW_WORK)/reports/clock_tree
+
+.PHONY: clock-tree
+clock-tree:
+	mkdir -p $(CLOCK_REPORTS)
+	rm -f $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).json $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).rst
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_STAGE) \
+	  LOG_DIR=$(CLOCK_REPORTS) OTX_REPORT_DIR=$(CLOCK_REPORTS) OTX_CLOCK_STAGE=$(CLOCK_STAGE) > /dev/null 2>&1 || \
+	  (tail -20 $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).log; exit 1)
+	python3 scripts/clock_tree.py $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).json > $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).rst
+	cat $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).rst
