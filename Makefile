@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/otx.toml
 FLOW_PLACED_DEF = $(FLOW_WORK)/otx_top.placed.def
 
 .PHONY: all cases model test-model bench mutants xcheck-reply-bad place route checks ci signoff
+.PHONY: signoff-resources
 
 all: route
 
@@ -89,7 +90,8 @@ OWN_CHECKS = \
 	  delay_cells "$(MAKE) -f tools/otx.mk delay-cells" \
 	  delay_cells_bad "tests/cases/delay_cells_bad/expect_fail.sh" \
 	  clock_tree "$(MAKE) -f tools/otx.mk clock-tree" \
-	  clock_tree_bad "tests/cases/clock_tree_bad/expect_fail.sh"
+	  clock_tree_bad "tests/cases/clock_tree_bad/expect_fail.sh" \
+	  resources_bad "tests/cases/resources_bad/expect_fail.sh"
 
 checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
@@ -104,11 +106,21 @@ ci:
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
 
+# free disk under build and free memory with swap, in GiB, that a whole make signoff needs. Release
+# 1.2's run filled about 30 GB of build folder, and sign-off at -j 4 peaked above 48 GB of memory, so it
+# needed swap. The figures leave a third more disk and a quarter more memory.
+SIGNOFF_DISK_GB ?= 40
+SIGNOFF_MEMORY_GB ?= 60
+
+signoff-resources:
+	mkdir -p build
+	python3 scripts/check_resources.py build --disk-gb $(SIGNOFF_DISK_GB) --memory-gb $(SIGNOFF_MEMORY_GB)
+
 # the level from a clean checkout to GDS, every check of sign-off, then the project's own checks;
 # sign-off, the longest step, comes right after the layout; RECORD=1 writes the run's main
 # figures to runs/signoff.csv; RELEASE=1 runs sign-off with the release bars (nothing may be open), which
 # sign-off refuses together with RECORD=1, so the release is a run of its own
-signoff:
+signoff: signoff-resources
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  route "$(MAKE) route" \
