@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/otx.toml
 FLOW_PLACED_DEF = $(FLOW_WORK)/otx_top.placed.def
 
 .PHONY: all cases model test-model bench mutants xcheck-reply-bad place route checks ci signoff
-.PHONY: signoff-resources
+.PHONY: check-clock-supply check-clock-supply-bad signoff-resources
 
 all: route
 
@@ -60,6 +60,15 @@ handoff-check:
 handoff-check-bad:
 	$(HANDOFF_MAKE) handoff-checks-bad
 
+# no always-on register clocked through a cell on VDD_SW, on the routed DEF
+CLOCK_SUPPLY_DEF ?= $(FLOW_WORK)/results/asap7/otx_top/base/6_final.def
+
+check-clock-supply:
+	python3 scripts/check_clock_supply.py $(CLOCK_SUPPLY_DEF)
+
+check-clock-supply-bad:
+	tests/cases/clock_supply_bad/expect_fail.sh $(CHECKS_DIR)/clock_supply_bad
+
 FINAL_ITEMS = unconstrained sdc macros supplies unrouted drc setup hold
 GATE_INPUTS = GATE_DEF=$(FLOW_WORK)/results/asap7/otx_top/base/6_final.def
 
@@ -73,6 +82,8 @@ OWN_CHECKS = \
 	  chains_bad "$(MAKE) -f tools/otx.mk check-chains-bad" \
 	  clamps "$(MAKE) check-clamps" \
 	  clamps_bad "$(MAKE) check-clamps-bad" \
+	  clock_supply "$(MAKE) check-clock-supply" \
+	  clock_supply_bad "$(MAKE) check-clock-supply-bad" \
 	  slvt "$(MAKE) check-slvt" \
 	  slvt_bad "$(MAKE) check-slvt-bad" \
 	  xcheck "$(MAKE) xcheck" \
