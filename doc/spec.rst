@@ -528,11 +528,16 @@ Clocking
 --------
 
 ``clk`` and ``hclk`` enter at the middle of the south edge. Each has one tree,
-built by the tree builder from its pin with LVT buffers (BUFx8 and BUFx12, a
-BUFx12 at the root) and estimated on M5. The distribution from the pin reaches
-the lane tiles, the strips and the region's clock gate through eight to eleven
-levels. The region's branch starts at ``u_region_clock_gate``, which is
-always-on and placed below the mid-line. The region is taken down while the
+built by the tree builder from its pin with SLVT buffers (BUFx8 and BUFx12, a
+BUFx16f at the root) and estimated on M5. Clock gates with 2 to 64 registers
+are swapped from ICGx1 to ICGx5 in SLVT before the tree is built, so that each
+drives its registers itself. The registers are reached through nine to eleven
+levels, gates included. Cell delay is most of the insertion (318 of 351 ps on
+the earliest register of release 1.2), so the cells are chosen for speed rather
+than for shorter wires. A trunk placed by hand to one tap in each strip and
+lane tile half was tried and reached its taps later than the tree builder's own
+upper levels do (``runs/017-clock-trunk.rst``). The region's branch starts at
+``u_region_clock_gate``, which is always-on and placed below the mid-line. The region is taken down while the
 tree is built and set up again after, because the tree builder keeps new cells
 out of a region: in run 011 the region's buffers piled up along its edges and
 drove wires of 30 to 70 um to their registers, which broke the clock pin slew
@@ -551,8 +556,12 @@ clock pin slew kept by repair  80 ps at the slow corner (about 53 ps typical)
 leaf                           at most 20 sinks within 30 um, about 10 fF of pins and
                                6 fF of wire, which a BUFx8 drives in 30 ps at the slow
                                corner
-clock gates                    every gate drives one buffer of its own tree; the clock
-                               script stops if a gate drives more than a leaf's sinks
+clock gates                    a gate with 2 to 64 registers drives them itself as an
+                               ICGx5; the clock script stops if a gate drives more than
+                               a leaf's sinks. The fourteen wide gates (the ingress
+                               skid, the egress output bank and twelve merge FIFO
+                               entries) and the region's gate keep ICGx1 and a tree
+                               behind them, balanced with the rest
 =============================  =========================================================
 
 The SRAM clock pins are held out of the tree builder and hung on the leaf net

@@ -65,10 +65,14 @@ export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
 # scan_en by case analysis
 export OTX_SCAN_EN_FREE = 1
 
-# clock tree: the project's own script, LVT buffers; leaves of at most 20 sinks within 30 um, and a
-# slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking)
-export OTX_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export OTX_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# clock tree: the project's own script, SLVT buffers; leaves of at most 20 sinks within 30 um, and a
+# slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking). Cell delay was 91% of release 1.2's
+# insertion at SS, and a buffer stood behind each clock gate: SLVT cells and gates sized to drive
+# their registers took the mean from 382.5 to 303.3 ps (runs/017-clock-trunk.rst)
+export OTX_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export OTX_CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export OTX_CTS_GATE_CELL = ICGx5_ASAP7_75t_SL
+export OTX_CTS_GATE_SINKS = 64
 export OTX_CTS_SLEW = 60
 export OTX_CLOCK_SLEW_LIMIT = 80
 export OTX_CTS_LEAF_SINKS = 20

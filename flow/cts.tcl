@@ -36,6 +36,24 @@ set switched_group [$block findGroup VDD_SW]
 odb::dbRegion_destroy $region
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# each clock gate that drives a leaf's worth of registers is sized to drive them itself, so that the
+# tree puts no buffer behind it; the netlist's gates are kept untouched, so the mark is lifted for
+# the swap
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks [expr {[llength [$gated getITerms]] - 1}]
+  if {$sinks < 2 || $sinks > $::env(OTX_CTS_GATE_SINKS)} continue
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $::env(OTX_CTS_GATE_CELL)]
+  $inst setDoNotTouch $kept
+  incr resized
+}
+puts "cts: $resized clock gates now $::env(OTX_CTS_GATE_CELL)"
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(OTX_CTS_LEAF_SINKS) -sink_clustering_max_diameter $::env(OTX_CTS_LEAF_SPAN) \
   -root_buf $::env(OTX_CTS_ROOT_BUFFER) -buf_list $::env(OTX_CTS_BUFFERS) {*}$::env(OTX_CTS_ARGS)
