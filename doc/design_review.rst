@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case that was shown, its severity, the
 change made to the plan or the reason for none, and the test or run that covers
 it. Rows R1 to R10 come from the review of the first plan, rows R11 to R16 from
-a second reading of the plan. A test named here is a run of the top-level
+a second reading of the plan, and rows R17 to R24 from the review of the clock
+distribution plan of release 1.3 (``runs/017-clock-trunk.rst``). A test named here is a run of the top-level
 testbench (``tb/otx_tb.sv``, by its ``+test=`` name) unless another file is
 given. The status column says what has been run, on the RTL frozen at commit
 2e1cfea and the layout of run 016, judged by the whole sign-off run of
@@ -174,3 +175,75 @@ pass, six have nothing to judge).
        reset of both stream neighbours, which restart at a message boundary.
      - ``resets``, integration notes
      - specification and integration notes changed; ``resets`` passes
+   * - R17
+     - The planned clock junction at x 151.25 um lies on the shared edge of
+       the lane 0 ingress and lane 1 descriptor SRAMs, with no row within
+       18.7 um, so the west branch grows from 104 to 123 um.
+     - medium
+     - None: the trunk was dropped (R18).
+     - ``runs/017-clock-trunk.rst``
+     - run 017 legalized the junction and region gate about 19 um east
+   * - R18
+     - The planned trunk reaches its taps at about 140 to 167 ps, over its
+       120 ps aim, and nothing balances the six separately built local trees
+       against each other.
+     - high
+     - The trunk was dropped. The tree builder keeps its own upper levels,
+       with SLVT cells and gates that drive their registers.
+     - ``runs/017-clock-trunk.rst``
+     - run 017: taps at 148 to 168 ps, mean 325.6 ps, against 304.0 ps
+       without the trunk
+   * - R19
+     - The fourteen wide clock gates keep a tree behind them while the other
+       gates lose their buffer, so under the trunk the ``m_axis_`` bank
+       arrives about a level late and its +7.0 ps hold at FF fails.
+     - high
+     - The trunk was dropped, and the tree builder balances the wide gates'
+       trees with the rest of the tree.
+     - sign-off ``clocks`` and ``slack``
+     - run 017 with the trunk: 570 port registers up to 133.6 ps late;
+       without it the port registers are within the clock check
+       (``runs/020-eco-margins.rst``)
+   * - R20
+     - A choice of SRAM clock net by arrival alone can hang an always-on
+       macro on a ``VDD_SW`` net across the mid-line, ignores hold at FF and
+       the macro's own 25 fF pin.
+     - high
+     - The candidates were the nets from the macro's own leaf to its own
+       root, and each was timed with the pin attached. A check of the final
+       layout fails any always-on clock pin behind a ``VDD_SW`` cell.
+     - ``make check-clock-supply``, ``tests/cases/clock_supply_bad``
+     - the drivers were not kept (``runs/018-sram-clock-drivers.rst``); the
+       check passes on the release layout
+   * - R21
+     - The port clock step's BUFx2 adds 31 to 56 ps at SS, so no step places
+       a port register within 25 ps of the mean.
+     - medium
+     - The step now delays a port register that is more than 5 ps early
+       instead of 10.
+     - sign-off ``clocks``
+     - see the README's targets table
+   * - R22
+     - The plan left 10 ps of spread for routing, where release 1.2 grew by
+       25 ps between the tree and the routed layout.
+     - medium
+     - The spread is judged on the routed layout.
+     - ``make -f tools/otx.mk clock-tree``
+     - run 017: 24.6 ps at the tree, 41.4 ps routed
+   * - R23
+     - The gate sizing rule named 2 to 64 sinks and a tree for gates over 16,
+       where the netlist has gates of 2 to 16 and of 263 to 297 registers,
+       and the specification still said every gate drives a buffer.
+     - low
+     - The specification's Clocking section names the fourteen wide gates
+       and the ICGx5 swap.
+     - the clock script's gate report (``cts: 2410 clock gates now``)
+     - specification changed
+   * - R24
+     - ICGx5 in SLVT costs about 0.1 mW of leakage at TT over LVT for 5 ps a
+       gate.
+     - low
+     - None: the clock network's leakage rose from 0.03 to 0.15 mW while its
+       power fell by 4.7 mW, and SLVT stays within its limit.
+     - sign-off ``power``, ``scripts/check_slvt.py``
+     - run 017: clock network 24.51 mW against 29.24

@@ -183,6 +183,42 @@ are in this folder.
      - 0
      -
      - 139,744
+   * - 017 designed clock trunk, judged after the tree; SLVT tree cells
+       and clock gates that drive their registers, routed
+       (``017-clock-trunk.rst``)
+     - e8a5813, trunk ``patches/017-clock-trunk.diff``
+     - trunk: clock tree only; cells: GDS, sign-off ``power`` and ``slack``
+     - +5.74 (flow, ``func``); sign-off +0.7 (``func``), +4.0
+       (``upper_off``)
+     - 0
+     - +5.62 (flow); sign-off +6.7
+     - not read
+     - 0
+     - 21,338.7
+     - 133,668
+   * - 018 SRAM clock drivers at chosen arrivals
+       (``018-sram-clock-drivers.rst``)
+     - e8a5813 and ``patches/018-sram-clock-drivers.diff``
+     - GDS, sign-off ``slack``
+     - -1.35 (flow, ``upper_off``); sign-off -1.6 (``func``), -1.0
+       (``upper_off``)
+     -
+     - +7.77 (flow); sign-off +4.5
+     - not read
+     - 0
+     - 21,262.8
+     - 133,013
+   * - 019 later clock for the SRAM write data registers
+       (``019-sram-writer-clocks.rst``)
+     - e8a5813 and ``patches/019-sram-writer-clocks.diff``
+     - global route
+     - -85.7 at global route
+     - -6.0
+     - +7.4 at global route
+     - not read
+     -
+     -
+     -
 
 Analyses across runs
 --------------------
