@@ -219,8 +219,9 @@ pass, six have nothing to judge).
      - The port clock step's BUFx2 adds 31 to 56 ps at SS, so no step places
        a port register within 25 ps of the mean.
      - medium
-     - The step now delays a port register that is more than 5 ps early
-       instead of 10.
+     - None yet. Moving port registers that are more than 5 ps early
+       instead of 10 changed sign-off's worst setup by 1 ps and was not kept
+       (``runs/020-eco-margins.rst``).
      - sign-off ``clocks``
      - see the README's targets table
    * - R22

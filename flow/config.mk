@@ -66,8 +66,8 @@ export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
 export OTX_SCAN_EN_FREE = 1
 
 # clock tree: the project's own script, SLVT buffers; leaves of at most 20 sinks within 30 um, and a
-# slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking). Cell delay was 91% of release 1.2's
-# insertion at SS, and a buffer stood behind each clock gate: SLVT cells and gates sized to drive
+# slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking). Cells carried 86 to 91% of release
+# 1.2's insertion at SS, and a buffer stood behind each clock gate: SLVT cells and gates sized to drive
 # their registers took the mean from 382.5 to 303.3 ps (runs/017-clock-trunk.rst)
 export OTX_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export OTX_CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -86,18 +86,20 @@ export OTX_ECO_ROUNDS ?= 6
 export OTX_ECO_HOLD_MARGIN ?= 3
 
 # setup is repaired again in sign-off's modes, one after the other, at the slow corner, to this margin:
-# on run 014, with the port budgets counted as sign-off counts them, the flow read the 20 worst endpoints
-# of each mode from 11.9 ps worse to 2.9 ps better than sign-off (runs/015-eco-in-signoff-modes.rst),
-# so the margin is the largest gap in the flow's favour and 3 ps on top
-export OTX_ECO_SETUP_MARGIN ?= 6
+# on run 014 the flow read the 20 worst endpoints of each mode from 11.9 ps worse to 2.9 ps better than
+# sign-off (runs/015-eco-in-signoff-modes.rst); with the SLVT tree the flow read the worst input path
+# 13 ps better than sign-off, and of the margins tried on run 020, 12 ps left sign-off's worst setup
+# highest (runs/020-eco-margins.rst)
+export OTX_ECO_SETUP_MARGIN ?= 12
 export OTX_CONSTRAINTS_DIR = $(OTX_ROOT)/constraints
 # delay cells of hold repair on paths within this many ps of setup are taken out where hold has room
 export OTX_ECO_SURPLUS_SETUP ?= 8
 
 # the last hold repair, in sign-off's modes at the fast corner: the flow read these modes' hold 0.9 to
-# 1.4 ps under sign-off (runs 015 and 016), so 5 ps here stands for release 1.1's +5.6 ps at sign-off.
-# At 6 ps it padded an egress register short by 0.4 ps and took 12 ps of its setup.
-export OTX_ECO_HOLD_SIGNOFF_MARGIN ?= 5
+# 1.4 ps under sign-off (runs 015 and 016). At 6 ps it padded an egress register short by 0.4 ps and
+# took 12 ps of its setup on release 1.1's tree; 6.5 ps, tried with the setup margin above on run 020,
+# left sign-off's worst hold at +6.65 ps
+export OTX_ECO_HOLD_SIGNOFF_MARGIN ?= 6.5
 
 # port registers stand within this many ps of the mean clock arrival, after the tree and again on
 # the routed and extracted design
