@@ -41,3 +41,20 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// the clock tree swaps the clock gates of 2 to 64 registers to this larger drive of the same function
+module ICGx5_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_L gate (
+    .CLK(CLK),
+    .ENA(ENA),
+    .SE(SE),
+    .GCLK(GCLK)
+  );
+
+endmodule
