@@ -37,9 +37,13 @@ gate-bist:
 # the same run with one bit of each SRAM stuck must fail
 .PHONY: gate-bist-bad
 gate-bist-bad:
-	! SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
+	if SIM_MAKE="$(GATE_MAKE)" SEED=$(GATE_SEED) FLOW_HOME=$(FLOW_HOME) \
 	  SRAM_MODELS="tests/unit/lane/fakeram7_64x256_stuck.v tests/unit/lane/fakeram_256x128_stuck.v" \
-	  tests/gate/power/run.sh $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/bist_bad bist +power_checks=0
+	  tests/gate/power/run.sh $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/bist_bad bist +power_checks=0; then \
+	  echo "gate-bist-bad: the run passed with stuck SRAM bits"; exit 1; fi
+	@# a run that stopped before the test (a missing cell model) must not count as the expected failure
+	grep -q "BIST failed on lanes" $(GATE_DIR)/bist_bad/sim.log || \
+	  { echo "gate-bist-bad: the run failed, but not in the memory test"; exit 1; }
 
 # every output known from the 20th clk cycle after reset, on the layout netlist with power-off
 gate-xcheck: $(GATE_NETLIST) $(GATE_DEF)
