@@ -49,20 +49,20 @@ leaf and slows it. The worst ten functional ends from registers are all
 stage-to-stage paths of ``u_render.u_convert``, where each pipeline stage has
 its own clock gate:
 
-====  ===================================  ==========================  ======  =================  ====  =====
-rank  path (lane: start to end)            branch point                common  capture - launch   CRPR  slack
-====  ===================================  ==========================  ======  =================  ====  =====
-1     2: ``side_q[3][17]`` to ``[4][17]``  ``clkbuf_5_1__f__05518_``   8/11    34.0               24.0  11.9
-2     0: ``side_q[1][39]`` to ``[2][39]``  ``clkbuf_leaf_37_clk``      7/10    33.1               23.5  12.2
-3     2: ``side_q[1][35]`` to ``[2][35]``  ``clkbuf_leaf_6__05518_``   8/11    33.5               23.7  12.3
-4     0: ``state_q[1][44]`` to ``[2][51]`` ``clkbuf_6_2__f_clk``       7/10    34.1               23.2  12.3
-5     0: ``state_q[2][32]`` to ``[3][39]`` ``clkbuf_leaf_37_clk``      7/10    33.5               23.5  12.4
-6     2: ``side_q[5][12]`` to ``[6][12]``  ``clkbuf_5_1__f__05518_``   8/11    34.5               24.0  12.5
-7     3: ``state_q[4][52]`` to ``[5][59]`` ``clkbuf_leaf_23__05518_``  8/11    35.7               24.9  12.5
-8     2: ``side_q[4][43]`` to ``[5][43]``  ``clkbuf_leaf_6__05518_``   8/11    34.2               23.7  12.5
-9     0: ``state_q[1][43]`` to ``[2][50]`` ``clkbuf_6_2__f_clk``       7/10    34.1               23.2  12.6
-10    0: ``state_q[2][34]`` to ``[3][41]`` ``clkbuf_leaf_37_clk``      7/10    33.5               23.5  12.6
-====  ===================================  ==========================  ======  =================  ====  =====
+====  ====================================  ==========================  ======  ================  ====  =====
+rank  path (lane: start to end)             branch point                common  capture - launch  CRPR  slack
+====  ====================================  ==========================  ======  ================  ====  =====
+1     2: ``side_q[3][17]`` to ``[4][17]``   ``clkbuf_5_1__f__05518_``   8/11    34.0              24.0  11.9
+2     0: ``side_q[1][39]`` to ``[2][39]``   ``clkbuf_leaf_37_clk``      7/10    33.1              23.5  12.2
+3     2: ``side_q[1][35]`` to ``[2][35]``   ``clkbuf_leaf_6__05518_``   8/11    33.5              23.7  12.3
+4     0: ``state_q[1][44]`` to ``[2][51]``  ``clkbuf_6_2__f_clk``       7/10    34.1              23.2  12.3
+5     0: ``state_q[2][32]`` to ``[3][39]``  ``clkbuf_leaf_37_clk``      7/10    33.5              23.5  12.4
+6     2: ``side_q[5][12]`` to ``[6][12]``   ``clkbuf_5_1__f__05518_``   8/11    34.5              24.0  12.5
+7     3: ``state_q[4][52]`` to ``[5][59]``  ``clkbuf_leaf_23__05518_``  8/11    35.7              24.9  12.5
+8     2: ``side_q[4][43]`` to ``[5][43]``   ``clkbuf_leaf_6__05518_``   8/11    34.2              23.7  12.5
+9     0: ``state_q[1][43]`` to ``[2][50]``  ``clkbuf_6_2__f_clk``       7/10    34.1              23.2  12.6
+10    0: ``state_q[2][34]`` to ``[3][41]``  ``clkbuf_leaf_37_clk``      7/10    33.5              23.5  12.6
+====  ====================================  ==========================  ======  ================  ====  =====
 
 Times are at FF in ps and the slack is after the padding. Launch and capture
 part three levels above the registers, at the buffers that feed two stages'

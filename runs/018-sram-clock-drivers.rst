@@ -14,18 +14,16 @@ that lands nearest to the asked arrival).
 
 Slacks at run 017's global route, in ps, decided the leads:
 
-===================  ========  ======  ====  ==========  ====  =====
-macro                in setup  in hold  read  hold cells  lead  given
-===================  ========  ======  ====  ==========  ====  =====
-lane 0 assembly      12.5      18.3    -14.8  482        12    24.4
-lane 1 assembly      13.0      21.0    54.5   503        10    22.0
-lane 2 assembly      75.8      20.5    38.2   8          40    25.2
-lane 3 assembly      88.4      16.6    74.4   390        45    51.8
-ingress, 4 macros    -28.6 to  6.4 to  81.4 to 317 to     0
-                     -0.9      17.2    122.3  515
-descriptor, 4        -2.4 to   16.5 to 86.4 to 3 to 115   0
-macros               5.4       18.3    112.4
-===================  ========  ======  ====  ==========  ====  =====
+====================  =============  ============  =============  ==========  ====  =====
+macro                 in setup       in hold       read           hold cells  lead  given
+====================  =============  ============  =============  ==========  ====  =====
+lane 0 assembly       12.5           18.3          -14.8          482         12    24.4
+lane 1 assembly       13.0           21.0          54.5           503         10    22.0
+lane 2 assembly       75.8           20.5          38.2           8           40    25.2
+lane 3 assembly       88.4           16.6          74.4           390         45    51.8
+ingress, 4 macros     -28.6 to -0.9  6.4 to 17.2   81.4 to 122.3  317 to 515  0
+descriptor, 4 macros  -2.4 to 5.4    16.5 to 18.3  86.4 to 112.4  3 to 115    0
+====================  =============  ============  =============  ==========  ====  =====
 
 Hold cells count the delay cells in a chain straight ahead of each pin. The
 assembly macros' inputs had room or their read side wanted an earlier clock,

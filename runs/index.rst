@@ -219,6 +219,16 @@ are in this folder.
      -
      -
      -
+   * - 020 ECO margins for the SLVT tree (``020-eco-margins.rst``)
+     - 2557071
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +8.61 (flow); sign-off +2.7 (``func``), +4.1 (``upper_off``)
+     - 0
+     - +6.53 (flow); sign-off +6.65
+     - not read
+     - 0
+     - 21,337.9
+     - 133,668
 
 Analyses across runs
 --------------------
