@@ -11,7 +11,8 @@ set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # functional operation: scan shift and test mode are off. The layout leaves scan_en free, so that
-# the shift paths get hold repair, and bounds it with a false path instead; shift.sdc times it.
+# the shift paths get hold repair, and bounds it with a false path instead; shift.sdc times scan_en
+# as an input at its port budget.
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(OTX_SCAN_EN_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]

@@ -1,6 +1,6 @@
 set_cmd_units -time ps -capacitance fF
 
-# both clock pins at 200 MHz while shifting
+# both clock pins at 200 MHz in test mode, shift and capture
 create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -8,8 +8,9 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# shifting: scan enable and test mode on
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# test mode on; scan_en is an ordinary input, so its paths to every scan flip-flop's SE pin and to
+# the power state machine's hold multiplexers are timed at its port budget
+set_case_analysis 1 [get_ports scan_mode]
 
 source /opt/signoff/sdc.tcl
 

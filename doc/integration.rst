@@ -286,9 +286,9 @@ A scan test runs as follows. Both resets are applied and released. The region
 is powered up through the control port (``POWER_CTRL`` 1, then state ON in
 ``POWER_STATUS``), and ``pwr_sw_req`` and ``pwr_sw_good`` stay high from then
 on. Both clocks run at the shift period of 5.0 ns. ``scan_mode`` is set, then
-``scan_en``, and the chains are shifted. The ``shift`` constraints time the
-shift with both ``scan_en`` and ``scan_mode`` at 1. Capture cycles
-(``scan_en`` low with ``scan_mode`` high) are not a mode of the constraints.
+``scan_en``, and the chains are shifted. The ``shift`` constraints hold
+``scan_mode`` at 1 and time ``scan_en`` as an input with half the shift
+period, so shift, capture and the turns between them are timed at 5.0 ns.
 The shift simulation of the final netlist (``make gate-scan``) passed through
 all 40 chains of run 016 in the own checks of the release's ``make signoff``.
 
@@ -346,7 +346,7 @@ exception                                       modes                         re
 ``clk`` to ``hclk`` and back bounded to         all                           handshake crossings hold their fields until
 680 ps, no hold check                                                         acknowledged
 ``scan_en`` and ``scan_mode`` at 0              ``func``, ``upper_off``       operation
-``scan_en`` and ``scan_mode`` at 1              ``shift``                     shifting
+``scan_mode`` at 1                              ``shift``                     test mode, with ``scan_en`` timed
 clamp register set, region clock gate off       ``upper_off``                 ``VDD_SW`` off
 ==============================================  ============================  ===========================================
 
