@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the placed standard-cell instances of a DEF."""
+"""Share of SLVT cells among the standard-cell instances of a DEF."""
 
 import argparse
 import glob
