@@ -129,12 +129,12 @@ check-clamps-bad: $(SYNTH_NETLIST)
 	mkdir -p $(CHECKS_DIR)
 	tests/cases/clamps_bad/expect_fail.sh $(SYNTH_NETLIST) $(UPF_FILE) $(CHECKS_DIR)/clamp_removed.v
 
-# SLVT share of the placed design
-FLOW_PLACED_DEF ?= $(FLOW_WORK)/otx_top.placed.def
+# SLVT share of the routed design, after the clock tree, the ECO stages and hold repair
+SLVT_DEF ?= $(FLOW_WORK)/results/asap7/otx_top/base/6_final.def
 
 .PHONY: check-slvt check-slvt-bad
 check-slvt:
-	python3 scripts/check_slvt.py $(FLOW_PLACED_DEF)
+	python3 scripts/check_slvt.py $(SLVT_DEF)
 
 check-slvt-bad:
 	tests/cases/slvt_bad/expect_fail.sh
