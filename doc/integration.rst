@@ -22,14 +22,23 @@ Clocks and resets
 ============  ==========  ===========================================================
 signal        clock       requirement
 ============  ==========  ===========================================================
-``clk``                   core clock, 0.680 ns (1.47 GHz), unrelated to ``hclk``
-``hclk``                  fabric clock of the AHB-Lite port, 1.250 ns (800 MHz)
+``clk``                   core clock, 0.680 ns (1.47 GHz) or slower but no slower
+                          than ``hclk``, unrelated to ``hclk``
+``hclk``                  fabric clock of the AHB-Lite port, 1.250 ns (800 MHz) or
+                          slower, 368 MHz or more while ``pwr_sw_req`` is high, may
+                          start later than ``clk``
 ``rst_n``     ``clk``     active low, asserted asynchronously for at least 16 ``clk``
-                          cycles with ``clk`` running
-``hresetn``   ``hclk``    active low, asserted for at least 8 ``hclk`` cycles and
-                          deasserted synchronously to ``hclk``, timed like the other
-                          AHB inputs
+                          cycles with ``clk`` running, after which ``clk`` may stop
+                          while ``rst_n`` stays asserted
+``hresetn``   ``hclk``    active low, applied once ``hclk`` runs, asserted for at
+                          least 8 ``hclk`` cycles and deasserted synchronously to
+                          ``hclk``, timed like the other AHB inputs
 ============  ==========  ===========================================================
+
+The reset figures in ``hclk`` cycles rest on ``clk`` being no slower than
+``hclk``. A fall of ``pwr_sw_good`` is captured on ``hclk`` and then
+synchronized into ``clk``, so the 8-cycle bound to the clamps (Power) is one
+``hclk`` period and about four ``clk`` periods.
 
 ``rst_n`` is released inside the block through a two-flop synchronizer.
 ``hresetn`` is used directly. The effects of each reset are given in the
@@ -107,8 +116,8 @@ address     register          access  fields used here
 Power-up runs as follows:
 
 #. Software writes 1 to ``POWER_CTRL``. The machine leaves OFF once the
-   synchronized good has been 0 for 12 cycles and nothing is queued for an
-   upper lane, and raises the request in REQUEST.
+   synchronized good has been 0 for 12 consecutive cycles, and raises the
+   request in REQUEST.
 #. ``pwr_sw_req`` rises at the pin. The controller switches ``VDD_SW`` on and
    raises ``pwr_sw_good``.
 #. HOLD runs the region's clock for 16 cycles with the region in reset and
@@ -127,11 +136,12 @@ Power-down runs as follows:
    clock and lowers ``pwr_sw_req``.
 #. The controller switches ``VDD_SW`` off and lowers ``pwr_sw_good``.
 
-The upper lanes' ``LANE_ENABLE`` bits may stay set, since dispatch uses an
-upper lane only in ON. A fall of ``pwr_sw_good`` in ON or DRAIN is a power
-fault. The clamps and the region's reset are set within 8 ``clk`` cycles of the
-fall at the pin, ``POWER_FAULTS`` counts it and ``POWER_CTRL`` is cleared. An
-upper message that was leaving ends with an abort beat (``tlast`` 1, ``tkeep``
+The upper lanes' ``LANE_ENABLE`` bits must be cleared before power-up, also
+after a power fault, and set only once their descriptors have been written
+again in ON. A fall of ``pwr_sw_good`` in ON or DRAIN is a power fault. The
+clamps and the region's reset are set within 8 ``clk`` cycles of the fall at
+the pin, ``POWER_FAULTS`` counts it and ``POWER_CTRL`` is cleared. An upper
+message that was leaving ends with an abort beat (``tlast`` 1, ``tkeep``
 0, ``tuser[5]`` 1) if any of its beats had entered the output FIFO, and is
 dropped otherwise (the specification, Power sequence).
 

@@ -67,9 +67,13 @@ Ingress
 A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a
 rising edge of ``clk``. A message has 1 to 4 beats. All beats but the last
 have every ``tkeep`` bit set. The last beat's set bits are contiguous from bit
-0. ``s_axis_tready`` is low while no enabled lane has room, for one cycle after
-each message's last beat, and while the core is in reset. A message of five or
-more beats is not supported.
+0. The dispatch skid takes one beat whenever it is empty, so with no lane
+eligible (the specification, Dispatch) one beat is taken and held, and
+``s_axis_tready`` then stays low until a lane is eligible. The lane is chosen,
+and its ticket pushed, when that beat leaves the skid. Nothing is lost or
+reordered. ``s_axis_tready`` is also low for one cycle after each message's
+last beat, and while the core is in reset. A message of five or more beats is
+not supported.
 
 Egress
 ------
@@ -82,7 +86,8 @@ Messages leave in the order in which their first beats were taken at the
 ingress, less discarded messages. Once a message has started, its beats follow
 with no idle cycle while ``m_axis_tready`` is high, and the next message follows
 with no idle beat when it is complete. A message cut by a power fault ends
-with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1.
+with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1, which may follow
+the message's last beat after idle cycles.
 
 Control port
 ------------
@@ -100,14 +105,18 @@ address     register          access  domain  reset       fields
 0x0000      ``ID``            RO      hclk    0x4F545801  identification
 0x0004      ``CONFIG``        RO      hclk    --          [3:0] ``LANES``, [15:8] slots a lane (12)
 0x0008      ``LANE_ENABLE``   RW      clk     0           [LANES-1:0] lanes open to dispatch
-0x000C      ``LANE_STATUS``   RO      clk     --          [7:0] drained, [15:8] powered and out of reset, [23:16] under BIST
+0x000C      ``LANE_STATUS``   RO      clk     --          [7:0] drained (the lane holds no message, enabled or not),
+                                                          [15:8] powered and out of reset (for an upper lane, state ON
+                                                          or DRAIN), [23:16] under BIST
 0x0010      ``POWER_CTRL``    RW      clk     0           [0] upper lanes requested on
 0x0014      ``POWER_STATUS``  RO      clk     --          [2:0] state (0 OFF, 1 REQUEST, 2 HOLD, 3 RELEASE, 4 ON, 5 DRAIN), [8] synchronized ``pwr_sw_good``, [9] power request
 0x0018      ``POWER_FAULTS``  RW1C    clk     0           [15:0] power faults; a write clears it
 0x001C      ``DROP_COUNT``    RW1C    clk     0           [31:0] discarded messages; a write clears it
 0x0020      ``ORDER_COUNT``   RW1C    clk     0           [31:0] messages sent, aborted ones included; a write clears it
 0x0024      ``BIST_CTRL``     WO      clk     --          [7:0] lanes to test; reads 0
-0x0028      ``BIST_STATUS``   RO      clk     0           [7:0] done, [15:8] failed; a lane's bits clear when its test starts
+0x0028      ``BIST_STATUS``   RO      clk     0           [7:0] done, [15:8] failed; a lane's bits clear when its test
+                                                          starts, and an upper lane's bits read 0 while the region is
+                                                          clamped and after power-up
 0x0030      ``DESC_DATA0``    RW      hclk    0           descriptor word bits [31:0]
 0x0034      ``DESC_DATA1``    RW      hclk    0           bits [63:32]
 0x0038      ``DESC_DATA2``    RW      hclk    0           bits [95:64]
@@ -118,6 +127,9 @@ address     register          access  domain  reset       fields
 ``LANES`` is given per lane from bit 0. Bits beyond ``LANES``, fields not named
 and the ``LANE_STATUS`` bits of a lane that is off read 0, and are ignored when
 written. Any write to a counter clears the whole counter, whatever the data.
+``ORDER_COUNT`` counts a message when its last beat leaves. ``DROP_COUNT``
+counts a discard when the lane decides it, which after a long group walk can be
+thousands of cycles after the message's last beat.
 From the 20th ``clk`` cycle after both resets end, every output is defined,
 ``m_axis_tdata`` bytes outside ``tkeep`` and ``hrdata`` included. ``scan_out``
 shows the last flip-flop of each scan chain, which is defined once a chain has
@@ -137,9 +149,13 @@ afterwards.
 
 A write to ``POWER_CTRL`` of 1 in OFF records a power-up request, served once
 the synchronized good is 0. ``POWER_CTRL`` reads the last value written. A
-write of 1 starts power-up from OFF, and of 0 starts
-power-down from ON. A loss of ``pwr_sw_good`` clears it, so ``pwr_sw_req``
+write of 1 starts power-up from OFF, and of 0 starts power-down from ON.
+``POWER_CTRL`` is a level: a 0 written in REQUEST, HOLD or RELEASE takes the
+machine through ON to DRAIN and OFF, and a 1 written in DRAIN powers the region
+up again after OFF. A loss of ``pwr_sw_good`` clears it, so ``pwr_sw_req``
 stays low until software writes 1 again. An event in the cycle of a
 clearing write is still counted. ``DESC_CMD`` naming no lane and
-without broadcast, and ``BIST_CTRL`` of 0, answer OKAY and do nothing. ``LANE_ENABLE`` bits of upper lanes may be set at any time.
-Dispatch uses an upper lane only in state ON.
+without broadcast, and ``BIST_CTRL`` of 0, answer OKAY and do nothing. The
+``LANE_ENABLE`` bits of upper lanes must be cleared before power-up, also after
+a power fault, and set only once their descriptors have been written again in
+ON. Dispatch uses an upper lane only in state ON.

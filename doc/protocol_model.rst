@@ -144,7 +144,11 @@ controller.
    in rule 1. A low ``pwr_sw_req`` reaches the pin within 3 ``hclk`` periods
    (about 6 cycles), and a good raised before that for the old request reaches
    the core within one ``hclk`` period and 2 cycles (about 4 cycles), so 12
-   cycles leave a margin.
+   cycles leave a margin. The RTL replaces the conditions on tickets, beat
+   requests and dispatch by the merge's retirement of the upper tickets queued
+   when the region is clamped, also after the region is on again, and by
+   dispatch cutting the rest of an upper message that is under way when the
+   region is clamped. The model leaves both out.
 3. A synchronized good of 0 returns the machine to OFF from HOLD, RELEASE, ON
    and DRAIN, and takes precedence over every other exit. REQUEST waits for a
    good of 1 and is not left on a good of 0.

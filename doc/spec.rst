@@ -3,7 +3,7 @@ Subotica-OTX specification
 
 Subotica-OTX translates orders from Simple Binary Encoding (SBE) into FIX
 tag=value messages. It is one flat ASAP7 block clocked at 1.47 GHz with
-``LANES`` translation lanes (default 8, even, 4 to 8). Each lane owns three
+``LANES`` translation lanes (4 as built; even, 4 to 8). Each lane owns three
 SRAM macros. The upper half of the lanes (``LANES/2`` to ``LANES-1``) sits in a
 region on the switched rail ``VDD_SW``. Everything else is on ``VDD``.
 
@@ -33,8 +33,8 @@ Input format
 
 A message is one packet of 1 to 4 beats, 128 bytes at most. Bytes are in AXI
 order (byte 0 in ``tdata[7:0]``). Only the last beat may have ``tkeep`` bits
-clear, and its set bits are contiguous from bit 0. The message length ``L`` is
-the number of bytes with ``tkeep`` set. ``tuser`` is sampled on the first beat:
+clear, and it may have none set. Its set bits are contiguous from bit 0. The
+message length ``L`` is the number of bytes with ``tkeep`` set. ``tuser`` is sampled on the first beat:
 the session index in bits [4:0] and MsgSeqNum in bits [36:5].
 
 Integers are little-endian. The message starts with the SBE message header.
@@ -92,7 +92,8 @@ bits     field
 17       group end: last descriptor of a group entry
 18       last: last descriptor of the template
 20:19    tag length minus one (1 to 4 digits)
-55:24    tag digits in ASCII, first digit in bits [31:24]
+55:24    tag digits in ASCII, first digit in bits [31:24], digits past the
+         tag length ignored
 =======  =================================================================
 
 Bits not named are written as 0. Session ``s`` uses word ``192 + 2s`` for
@@ -123,21 +124,22 @@ Codes 13 to 15 render nothing, as NONE does. A PRICE is an int64 mantissa
 followed by an int8 exponent.
 
 The offset of a GROUP descriptor is not used, because the dimension header is
-always at ``G``. NONE and codes 13 to 15 have no bytes and are never checked
-against ``L``. Bytes past the last field read, bytes after the group included,
-are not used, and a template without a group does not use blockLength. TEXT and
+always at ``G``. NONE and codes 13 to 15 have no bytes, their offset is not
+used and they are never checked against ``L``. Bytes past the last field read,
+bytes after the group included, are not used, and a template without a group does not use blockLength. TEXT and
 CHAR bytes are copied as they are, SOH and ``=`` included.
 
 Templates follow these rules, which the hardware does not check:
 
-- descriptors of the root block and of an entry are in ascending offset order,
-  and fields may overlap;
+- descriptors of the root block and of an entry are in ascending offset order
+  (equal offsets allowed), and fields may overlap;
 - a word holds at most one TEXT descriptor;
 - a GROUP descriptor is in slot 0 of its word and slot 1 of that word is NONE;
   its entry descriptors start at the next word and end at the descriptor with
   group end set, which also has last set (the group comes last);
 - a descriptor with last set in slot 0 ends the template, and slot 1 is ignored;
-- every field lies inside its root block or entry.
+- every field of an entry lies inside the entry, and in a template with a group
+  every root field lies inside the root block.
 
 Output format
 -------------
@@ -197,10 +199,13 @@ Throughput and latency
 
 A lane accepts an order every 48 cycles, so ``LANES`` lanes take one every
 ``48 / LANES`` cycles (6 cycles with 8 lanes). The egress carries 32 bytes a
-cycle. For a 64-byte order whose FIX form fits 192 bytes, the stream is limited
-by the lanes and not by the egress. From the last ingress beat of a 64-byte
-order to its first egress beat, with ``m_axis_tready`` high and no other message
-in the way, takes at most 48 cycles.
+cycle. A 64-byte order has the shape of the example below: up to seven 64-bit
+root fields and no group, with any values and CompIDs of up to 16 characters.
+For a 64-byte order whose FIX form fits 192 bytes, the stream is limited by the
+lanes and not by the egress. From the ``clk`` edge that takes the last ingress
+beat of a 64-byte order to the edge that takes its first egress beat, with
+``m_axis_tready`` high and no other message in the way, takes at most 48
+cycles.
 
 Render processes a pair of fields in at most two cycles: one pipelined
 converter per lane takes one value a cycle, so a pair of two integers or
@@ -230,12 +235,15 @@ clamps                 VDD         AND and OR cells on every signal leaving the 
 Dispatch
 ~~~~~~~~
 
-Dispatch takes one beat a cycle into a two-entry skid. At a first beat it
-chooses a lane round robin among lanes that are enabled, have a free slot, and
-are lower lanes or upper lanes while the power state allows dispatch to them.
-The lane number is pushed into the merge's ticket FIFO at that moment. With no
-lane eligible, ``s_axis_tready`` stays low. Every data beat goes onto the
-broadcast bus, and after the last beat one metadata transfer carries the
+Dispatch takes one beat a cycle into a two-entry skid. A lane is eligible when
+it is enabled, has a free slot, and is a lower lane or an upper lane while the
+power state allows dispatch to it. Dispatch chooses a lane round robin a cycle
+ahead, from the lanes eligible in the cycle before, and gives it to a first
+beat when that beat leaves the skid. The lane number is pushed into the
+merge's ticket FIFO at that moment. The skid takes one beat whenever it is
+empty, so with no lane eligible one beat is taken and held, and
+``s_axis_tready`` then stays low until a lane is eligible. Nothing is lost or
+reordered. Every data beat goes onto the broadcast bus, and after the last beat one metadata transfer carries the
 session, MsgSeqNum and length, so a message of ``k`` beats holds the bus for
 ``k + 1`` cycles.
 
@@ -380,10 +388,8 @@ region's synchronous reset, its clock enable and dispatch to the upper lanes.
      - asserted
      - stopped
      - 0
-     - power-up is requested, the synchronized good has been 0 for 12
-       consecutive cycles counted from the entry into OFF, no upper ticket is
-       queued or served, no beat request to an upper lane is outstanding and
-       dispatch holds nothing for an upper lane
+     - power-up is requested and the synchronized good has been 0 for 12
+       consecutive cycles counted from the entry into OFF
    * - REQUEST
      - set
      - asserted
@@ -416,7 +422,9 @@ region's synchronous reset, its clock enable and dispatch to the upper lanes.
      - the upper lanes are idle, no upper ticket is queued or served, no beat
        request to an upper lane is outstanding and no upper beat is in the
        chain, dispatch holds no message for an upper lane (from its first beat
-       to its metadata transfer) and no bus register holds an upper transfer
+       to its metadata transfer) and no bus register holds an upper transfer.
+       DRAIN does not wait for BIST, and power-down stops a test of an upper
+       lane.
 
 DRAIN returns to OFF. A synchronized good of 0 returns the machine to OFF from
 HOLD, RELEASE, ON and DRAIN, ahead of every other exit. REQUEST waits for a
@@ -428,12 +436,16 @@ been low, so an old good level is never taken for a new one.
 
 While the region is clamped, the merge retires upper tickets at the head of its
 FIFO without output, treats the upper lanes' ``msg_ready`` as low, issues no
-beat request to an upper lane and stops serving an upper message. A cut upper
-message ends with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1 only if
-at least one of its beats has entered the output FIFO. That beat follows the
-message's last beat and precedes every beat of a later message. A cut message
-with no beat out is dropped like a queued ticket. A message that dispatch sends
-to an upper lane in the cycle after a power fault is one of the fault's losses.
+beat request to an upper lane and stops serving an upper message. It counts
+the upper tickets queued when the region is clamped and retires them at the
+head without output, also after the region is on again. Later orders for the
+upper lanes leave intact and in order behind them, and power-up does not wait
+for a stalled egress. A cut upper message ends with a beat that has ``tlast``
+1, ``tkeep`` 0 and abort 1 only if at least one of its beats has entered the
+output FIFO. That beat follows the message's last beat and precedes every beat
+of a later message. A cut message with no beat out is dropped like a queued
+ticket. A message that dispatch sends to an upper lane in the cycle after a
+power fault is one of the fault's losses.
 
 The upper lanes' descriptor copies are lost with power and after BIST, and must
 be written again before those lanes are enabled.
