@@ -521,6 +521,8 @@ module otx_flatten
     skip1 = end_slot[0] || group_word;
     take0 = !s1_half && !group_word && is_field[0];
     take1 = !skip1 && is_field[1];
+    // word 191 ends the walk like a last bit, but inside a group it ends only
+    // the entry, so the next entry starts again at the entry's first word
     forced_end = s1_addr == LAST_DESC_WORD;
     word_end = !group_word && (end_slot[0] || (!skip1 && end_slot[1]) || forced_end);
     bad = (take0 && beyond[0]) || (take1 && beyond[1]) || (group_word && !group_fits);
@@ -529,7 +531,7 @@ module otx_flatten
     split = take0 && take1 && is_long[0] && is_long[1];
     en0 = take0;
     en1 = take1 && !split;
-    final_word = !split && word_end && (!in_group || (entries_left == 8'd1) || forced_end);
+    final_word = !split && word_end && (!in_group || (entries_left == 8'd1));
 
     // a group word takes three steps: a free one, the dimension header, then the count
     group_emit = group_word && s1_half && !group_gather;
@@ -552,7 +554,8 @@ module otx_flatten
     group_empty = count == 8'd0;
     group_bad = !group_empty && (count_length == 16'd0);
 
-    desc_last = bad || (group_word ? (group_empty || group_bad) : final_word);
+    // a group at word 191 has no entry descriptors, so its count is the last transfer
+    desc_last = bad || (group_word ? (group_empty || group_bad || forced_end) : final_word);
     desc_drop = bad || (group_word && group_bad);
     if (bad) begin
       desc_en = 2'b00;

@@ -76,6 +76,16 @@ if build lane tb_lane $lane; then
   check "lane mixed after memory test" "$out/obj_lane/tb_lane" +case=tests/cases/mixed +bist +verilator+seed+4
   check "lane latency" "$out/obj_lane/tb_lane" +case=tests/cases/latency +serial +bus_gap=0 +request_gap=0 \
     +serve_delay=0
+
+  # templates that end at descriptor word 191
+  if python3 tests/unit/lane/gen_group_end_cases.py --out "$out/end191" > "$out/end191.log" 2>&1; then
+    for case in entry1 entry2 entry3 open_entry root group; do
+      check "lane end191 $case" "$out/obj_lane/tb_lane" +case=$out/end191/end191_$case +verilator+seed+6
+    done
+  else
+    failed=$((failed + 1))
+    echo "end191 cases: FAIL (see $out/end191.log)"
+  fi
 fi
 
 echo "$passed passed, $failed failed"
