@@ -40,8 +40,12 @@ module otx_power_fsm
   // consecutive quiet samples that end DRAIN
   localparam int DRAIN_QUIET_CYCLES = 8;
 
+  // consecutive samples of good at 0 in OFF before REQUEST
+  localparam int GOOD_LOW_CYCLES = 12;
+
   logic [2:0]   next_state;
   logic [4:0]   cycles;
+  logic [3:0]   good_low_cycles;
   logic         quiet;
   logic         good_lost;
 
@@ -61,7 +65,7 @@ module otx_power_fsm
     next_state = state;
     case (state)
       POWER_OFF: begin
-        if (power_on_request && !power_good) begin
+        if (power_on_request && !power_good && (good_low_cycles == 4'(GOOD_LOW_CYCLES - 1))) begin
           next_state = POWER_REQUEST;
         end
       end
@@ -106,6 +110,7 @@ module otx_power_fsm
     if (rst) begin
       state <= POWER_OFF;
       cycles <= '0;
+      good_low_cycles <= '0;
       power_request <= 1'b0;
       clamp_open <= 1'b0;
       clamp_hold <= 1'b1;
@@ -121,6 +126,12 @@ module otx_power_fsm
         cycles <= '0;
       end else begin
         cycles <= cycles + 5'd1;
+      end
+      // good at 0 in OFF, counted from the entry and again after every 1
+      if ((state != POWER_OFF) || power_good) begin
+        good_low_cycles <= '0;
+      end else if (good_low_cycles != 4'(GOOD_LOW_CYCLES - 1)) begin
+        good_low_cycles <= good_low_cycles + 4'd1;
       end
       power_request <= (next_state != POWER_OFF);
       clamp_open <= (next_state == POWER_ON) || (next_state == POWER_DRAIN);

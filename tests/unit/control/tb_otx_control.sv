@@ -21,6 +21,7 @@ module tb_otx_control;
   localparam int BIST_CYCLES = 200;
   localparam int TIMEOUT_CYCLES = 400;
   localparam int DRAIN_QUIET_CYCLES = 8;
+  localparam int GOOD_LOW_CYCLES = 12;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONFIG = 16'h0004;
@@ -448,6 +449,31 @@ module tb_otx_control;
     end
     quiet_input = !dispatch_upper_busy && merge_upper_idle && ((lane_idle & UPPER_MASK) == UPPER_MASK);
     quiet_run = quiet_input ? quiet_run + 1 : 0;
+  end
+
+  // OFF is left only after 12 synchronized samples of good at 0, all taken in OFF
+  int  good_low_run = 0;
+  int  good_low_at_exit = 0;
+  time good_fall_time = 0;
+  time request_rise_pin_time = 0;
+
+  always @(negedge clk) begin
+    good_low_run = (state_view == POWER_OFF && !rst && !dut.power_good_sync) ? good_low_run + 1 : 0;
+    if (!rst && state_view == POWER_OFF && dut.u_power.next_state == 3'(POWER_REQUEST)) begin
+      check(good_low_run >= GOOD_LOW_CYCLES, $sformatf("OFF left after %0d samples of good at 0", good_low_run));
+      good_low_at_exit = good_low_run;
+    end
+  end
+
+  // and at the pins, pwr_sw_req rises at least 12 cycles after pwr_sw_good fell
+  always @(negedge pwr_sw_good) begin
+    good_fall_time = $time;
+  end
+
+  always @(posedge pwr_sw_req) begin
+    request_rise_pin_time = $time;
+    check($time - good_fall_time >= time'(GOOD_LOW_CYCLES * CLK_PERIOD),
+          $sformatf("pwr_sw_req rose %0d ps after pwr_sw_good fell", $time - good_fall_time));
   end
 
   // handshake bookkeeping for the reset runs
@@ -1069,6 +1095,49 @@ module tb_otx_control;
     controller_delay_max = 40000;
   endtask
 
+  // power-down, then a power-up asked in DRAIN or in OFF while the controller lowers good 10 hclk late
+  int shortest_good_wait = 1000000;
+
+  task automatic test_good_low_wait();
+    int wait_cycles;
+    controller_delay_min = 10 * HCLK_PERIOD + 300;
+    controller_delay_max = 10 * HCLK_PERIOD + 300;
+    for (int round = 0; round < 8; round++) begin
+      power_up();
+      dispatch_upper_busy = round % 2 == 0;
+      write_check(ADDR_POWER_CTRL, 32'h0);
+      if (round % 2 == 0) begin
+        wait_state(POWER_DRAIN);
+        to_drive_point();
+        write_check(ADDR_POWER_CTRL, 32'h1);
+        check(state_view == POWER_DRAIN, "DRAIN left while power-down was asked");
+        @(posedge clk);
+        #100;
+        dispatch_upper_busy = 1'b0;
+        wait_state(POWER_OFF, 100);
+      end else begin
+        wait_state(POWER_OFF, 20000);
+        to_drive_point();
+        write_check(ADDR_POWER_CTRL, 32'h1);
+        check(pwr_sw_good == 1'b1, "controller lowered good sooner than modelled");
+      end
+      wait_state(POWER_REQUEST, 200);
+      check(good_low_at_exit == GOOD_LOW_CYCLES,
+            $sformatf("OFF left after %0d samples of good at 0, expected %0d", good_low_at_exit, GOOD_LOW_CYCLES));
+      @(posedge pwr_sw_req);
+      #1;
+      wait_cycles = int'((request_rise_pin_time - good_fall_time) / time'(CLK_PERIOD));
+      if (wait_cycles < shortest_good_wait) begin
+        shortest_good_wait = wait_cycles;
+      end
+      wait_state(POWER_ON, 20000);
+      to_drive_point();
+      power_down();
+    end
+    controller_delay_min = 2000;
+    controller_delay_max = 40000;
+  endtask
+
   // good falling at the pin, in each state after REQUEST
   int worst_fault_cycles = 0;
 
@@ -1403,6 +1472,7 @@ module tb_otx_control;
     test_lanes();
     test_power_sequence();
     test_stale_good();
+    test_good_low_wait();
     test_power_faults();
     test_fabric_reset_sweep();
     test_core_reset_sweep();
@@ -1417,6 +1487,7 @@ module tb_otx_control;
 
     $display("offsets: clk %0d ps, hclk %0d ps", clk_offset, hclk_offset);
     $display("power-ups: %0d, worst good-to-clamp time: %0d core cycles", hold_seen, worst_fault_cycles);
+    $display("shortest pwr_sw_good fall to pwr_sw_req rise with a late good: %0d core cycles", shortest_good_wait);
     $display("requests taken by the core while hresetn was low: %0d", abandoned_captures);
     $display("control: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
