@@ -148,7 +148,7 @@ under BIST its stores are overwritten, so its descriptors must be written again
 afterwards.
 
 A write to ``POWER_CTRL`` of 1 in OFF records a power-up request, served once
-the synchronized good is 0. ``POWER_CTRL`` reads the last value written. A
+the synchronized good has been 0 for 12 consecutive cycles in OFF. ``POWER_CTRL`` reads the last value written. A
 write of 1 starts power-up from OFF, and of 0 starts power-down from ON.
 ``POWER_CTRL`` is a level: a 0 written in REQUEST, HOLD or RELEASE takes the
 machine through ON to DRAIN and OFF, and a 1 written in DRAIN powers the region
