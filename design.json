@@ -82,7 +82,12 @@
       "+test=fault",
       "+test=bist",
       "+test=registers",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=group_end",
+      "+test=power_wait",
+      "+test=egress_gap",
+      "+test=lane_rate",
+      "+test=latency_worst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,8 +19,9 @@ PRICE_NULL = -(1 << 63)
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, image=IMAGE):
         self.name = name
+        self.image = image
         self.rng = random.Random(seed)
         self.records = []
         self.sequence = {}
@@ -36,7 +37,7 @@ class Case:
             seq = self.next_seq(session)
         if not 1 <= len(message) <= 128:
             raise ValueError(f"{self.name}: message of {len(message)} bytes")
-        fix, got = model.translate(IMAGE, message, session, seq)
+        fix, got = model.translate(self.image, message, session, seq)
         if reason is not None and got != reason:
             raise AssertionError(f"{self.name}: expected reason {reason}, model gives {got}")
         self.records.append((bytes(message), session, seq, fix, got))
@@ -44,7 +45,7 @@ class Case:
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
-        (folder / "desc.hex").write_text("".join(f"{word:032x}\n" for word in IMAGE))
+        (folder / "desc.hex").write_text("".join(f"{word:032x}\n" for word in self.image))
 
         lines = []
         for message, session, seq, _, _ in self.records:
@@ -659,6 +660,112 @@ def overflow():
     return case
 
 
+# cases of the egress, rate and latency runs: the standard templates and seven 64-bit integers at 0 to 48
+
+ORDER_IMAGE = model.descriptor_image(tpl.ALL_TEMPLATES + [tpl.SEVEN_INTEGERS], tpl.SESSIONS)
+U64_LARGEST = (1 << 64) - 2
+I64_LARGEST = -((1 << 63) - 1)
+
+
+def seven_integers(rng, digits):
+    values = {}
+    for f in tpl.SEVEN_INTEGERS.fields:
+        value = rng.randrange(10 ** (digits - 1), 10 ** digits)
+        values[f.tag] = -value if f.type == I64 and rng.random() < 0.5 else value
+    return model.encode_message(tpl.SEVEN_INTEGERS, values)
+
+
+def short_fix_order(case, digits):
+    """An order of 64 bytes whose FIX form takes six beats and fits 192 bytes."""
+    while True:
+        session = case.rng.randrange(32)
+        seq = case.rng.randrange(1, 10 ** 6)
+        message = seven_integers(case.rng, digits)
+        fix, _ = model.translate(case.image, message, session, seq)
+        if 160 < len(fix) <= 192:
+            case.add(message, session, seq, reason=KEPT)
+            return
+
+
+def egress_gap():
+    case = Case("egress_gap", 808, ORDER_IMAGE)
+    for _ in range(6 + 8):
+        short_fix_order(case, 15)
+    case.add(seven_integers(case.rng, 15)[:6], 3, reason=SHORT)
+    return case
+
+
+def lane_rate():
+    case = Case("lane_rate", 909, ORDER_IMAGE)
+    for _ in range(60):
+        short_fix_order(case, 15)
+    return case
+
+
+def latency_worst():
+    case = Case("latency_worst", 1010, ORDER_IMAGE)
+    values = {f.tag: I64_LARGEST if f.type == I64 else U64_LARGEST for f in tpl.SEVEN_INTEGERS.fields}
+    sender, target = model.session_text(ORDER_IMAGE, 29)
+    if len(model.text_value(sender)) != 16 or len(model.text_value(target)) != 16:
+        raise AssertionError("session 29 does not have CompIDs of 16 characters")
+    case.add(model.encode_message(tpl.SEVEN_INTEGERS, values), 29, 0xFFFFFFFE, reason=KEPT)
+    return case
+
+
+# group cases: entries of one, two and three descriptor words, each layout once after the standard
+# templates and once ending at the last descriptor word
+
+def group_image(words):
+    image = model.descriptor_image(tpl.ALL_TEMPLATES + tpl.GROUP_MIDDLE, tpl.SESSIONS)
+    template = tpl.GROUP_END[words - 1]
+    model.check_template(template)
+    encoded = model.template_words(template)
+    first = model.DESCRIPTOR_END - len(encoded)
+    if any(image[first:model.DESCRIPTOR_END]):
+        raise AssertionError("group template at the end overlaps the others")
+    image[first:model.DESCRIPTOR_END] = encoded
+    msg_type = template.msg_type.encode().ljust(2, b"\x00")
+    entry = first | (1 << 8) | (msg_type[0] << 16) | (msg_type[1] << 24)
+    image[template.template_id // 2] |= entry << (64 * (template.template_id % 2))
+    return image
+
+
+def group_message(rng, sweep, template, count, prices=None):
+    values = random_values(rng, sweep, template.fields)
+    entries = [random_values(rng, sweep, template.group.fields) for _ in range(count)]
+    for index, price in (prices or {}).items():
+        entries[index][270] = price
+    return model.encode_message(template, values, entries)
+
+
+def group_case(name, seed, words):
+    case = Case(name, seed, group_image(words))
+    rng = case.rng
+    sweep = Sweep(rng)
+    middle = tpl.GROUP_MIDDLE[words - 1]
+    end = tpl.GROUP_END[words - 1]
+    most = (128 - 8 - end.block_length - 3) // end.group.entry_length
+    kept = []
+    for template in (end, middle):
+        for count in sorted({0, 1, 2, 3, most}) + [rng.randint(1, most) for _ in range(4)]:
+            kept.append(group_message(rng, sweep, template, min(count, most)))
+        # a null price's exponent is not checked
+        kept.append(group_message(rng, sweep, template, most, {1: (PRICE_NULL, -103)}))
+    discarded = []
+    for template in (end, middle):
+        discarded.append((group_message(rng, sweep, template, most, {1: (1250, -103)}), EXPONENT))
+        discarded.append((group_message(rng, sweep, template, most, {most - 1: (-7, 1)}), EXPONENT))
+        discarded.append((group_message(rng, sweep, template, most)[:-1], BOUNDS))
+    messages = [(message, KEPT) for message in kept] + discarded
+    messages += [(short_order(rng), KEPT) for _ in range(6)] + [(mass_quote(rng, 3), KEPT), (parties_order(rng, 4), KEPT)]
+    rng.shuffle(messages)
+    # three entries of the template at the end open the case, so a short walk shows in the first message out
+    messages.insert(0, (group_message(rng, sweep, end, 3), KEPT))
+    for message, reason in messages:
+        case.add(message, rng.randrange(32), reason=reason)
+    return case
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -667,6 +774,12 @@ CASES = {
     "offsets": offsets,
     "largest": largest,
     "overflow": overflow,
+    "group_one_word": lambda: group_case("group_one_word", 1101, 1),
+    "group_two_words": lambda: group_case("group_two_words", 1102, 2),
+    "group_three_words": lambda: group_case("group_three_words", 1103, 3),
+    "egress_gap": egress_gap,
+    "lane_rate": lane_rate,
+    "latency_worst": latency_worst,
 }
 
 

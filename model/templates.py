@@ -268,3 +268,50 @@ SESSIONS = [
     Session("NOTARGET", ""),
     Session("", "SUBX"),
 ]
+
+# templates of the cases that the standard image does not hold; the cases that use them write their own
+# descriptor image, so the image above stays as it is
+
+SEVEN_INTEGERS = Template("SevenIntegers", 8, "D", 56, [
+    Field(38, U64, 0),
+    Field(44, I64, 8),
+    Field(11, U64, 16),
+    Field(99, I64, 24),
+    Field(37, U64, 32),
+    Field(1, U64, 40),
+    Field(117, I64, 48),
+])
+
+
+def market_data(template_id, msg_type, words):
+    """Group template whose entry takes one, two or three descriptor words."""
+    if words == 1:
+        return Template(f"MarketData{template_id}", template_id, msg_type, 0, [], Group(268, 10, [
+            Field(279, CHAR, 0),     # MDUpdateAction
+            Field(270, PRICE, 1),    # MDEntryPx
+        ]))
+    if words == 2:
+        return Template(f"MarketData{template_id}", template_id, msg_type, 4, [
+            Field(75, U32, 0),       # TradeDate
+        ], Group(268, 12, [
+            Field(279, CHAR, 0),     # MDUpdateAction
+            Field(269, CHAR, 1),     # MDEntryType
+            Field(83, U16, 2),       # RptSeq
+            Field(270, PRICE, 3),    # MDEntryPx
+        ]))
+    return Template(f"MarketData{template_id}", template_id, msg_type, 12, [
+        Field(262, TEXT, 0, 8),      # MDReqID
+        Field(75, U32, 8),           # TradeDate
+    ], Group(268, 31, [
+        Field(279, CHAR, 0),         # MDUpdateAction
+        Field(269, CHAR, 1),         # MDEntryType
+        Field(55, TEXT, 2, 8),       # Symbol
+        Field(270, PRICE, 10),       # MDEntryPx
+        Field(271, U64, 19),         # MDEntrySize
+        Field(346, I32, 27),         # NumberOfOrders
+    ]))
+
+
+# the same entry layouts twice: once after the standard templates and once ending at the last descriptor word
+GROUP_MIDDLE = [market_data(25, "X", 1), market_data(26, "X", 2), market_data(27, "X", 3)]
+GROUP_END = [market_data(28, "W", 1), market_data(29, "W", 2), market_data(30, "W", 3)]

@@ -44,8 +44,8 @@ module otx_tb;
   string test = "workload";
   string case_root = "tests/cases";
   string case_name = "";
-  string runs [12] = '{"workload", "latency", "mixed", "malformed", "offsets", "backpressure", "resets", "power", "fault", "bist",
-                       "registers", "xcheck"};
+  string runs [17] = '{"workload", "latency", "mixed", "malformed", "offsets", "backpressure", "resets", "power", "fault", "bist",
+                       "registers", "xcheck", "group_end", "power_wait", "egress_gap", "lane_rate", "latency_worst"};
 
   // clocks and resets
   logic clk = 1'b0;
@@ -151,6 +151,10 @@ module otx_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    // Good falls at the falling edge of hclk and is captured half a period later. The synchronizer's second flop
+    // follows at least one clk period after that, OFF then waits 12 cycles, and the request's synchronizer adds at
+    // least one hclk period before the pin.
+    power.request_wait_ns = 13.0 * clk_period + 1.5 * hclk_period;
     #(clk_period * $urandom_range(999, 0) / 1000.0);
     forever #(clk_period / 2.0) clk = ~clk;
   end
@@ -485,6 +489,14 @@ module otx_tb;
   bit gap_check = 1'b1;
   bit sink_in_reset = 1'b1;
 
+  // set by a run while every message outstanding is known to be complete inside the design
+  bit complete_waiting = 1'b0;
+  int idle_while_complete = 0;
+
+  // first egress beats of orders, kept while a run measures the rate
+  bit record_starts = 1'b0;
+  longint order_starts [$];
+
   logic [255:0] out_data [MAX_BEATS];
   logic [31:0]  out_keep [MAX_BEATS];
   int out_beats = 0;
@@ -592,6 +604,8 @@ module otx_tb;
         if (!aborted) begin
           egress_cycle[index] = out_first_cycle;
           egress_time[index] = out_first_time;
+          if (record_starts)
+            order_starts.push_back(out_first_cycle);
           orders_out++;
           bytes_out += longint'(expect_length[index]);
         end
@@ -669,6 +683,11 @@ module otx_tb;
         fail($sformatf("egress message %0d: a beat changed or was withdrawn before it was taken", outputs));
       if (gap_check && out_beats > 0 && m_axis_tready && m_axis_tvalid !== 1'b1)
         fail($sformatf("egress message %0d: idle cycle after beat %0d while m_axis_tready was high", outputs, out_beats));
+      if (complete_waiting && m_axis_tready && m_axis_tvalid !== 1'b1 && expect_queue.size() != 0) begin
+        idle_while_complete++;
+        fail($sformatf("egress idle with m_axis_tready high after egress message %0d, while %0d complete messages wait",
+                       outputs, expect_queue.size()));
+      end
       if (m_axis_tvalid === 1'b1 && out_beats == 0 && expect_queue.size() == 0)
         fail($sformatf("egress message %0d: m_axis_tvalid high with no message outstanding", outputs));
       taken = m_axis_tvalid === 1'b1 && m_axis_tready;
@@ -2135,6 +2154,195 @@ module otx_tb;
     check_counters();
   endtask
 
+  // group templates whose entries end at the last descriptor word, with the same layouts earlier in the store
+  task automatic run_group_end();
+    string names [3] = '{"group_one_word", "group_two_words", "group_three_words"};
+    logic [127:0] loaded [256];
+    bring_up(names[0]);
+    source_gap = 10;
+    source_noise = 1'b1;
+    sink_ready = 80;
+    foreach (names[n]) begin
+      if (n > 0) begin
+        enable(8'h0);
+        wait_drained(all_lanes);
+        loaded = descriptors;
+        load_case(names[n]);
+        for (int word = 0; word < 256; word++)
+          if (descriptors[word] !== loaded[word]) begin
+            write_staging(descriptors[word]);
+            write_reg(DESC_CMD, {16'h1, 8'h0, 8'(word)});
+          end
+        enable(all_lanes);
+        mark_pass();
+      end
+      queue_messages(0, message_count);
+      wait_done();
+      check_counters();
+      check_pass();
+    end
+  endtask
+
+  // power-up asked for before or just after pwr_sw_good falls; the switch model times every rise of the request
+  task automatic request_after_power_down(input int fall_delay, input bit in_drain);
+    int falls;
+    int rises;
+    string state_name;
+    state_name = "OFF";
+    if (in_drain)
+      state_name = "DRAIN";
+    power.fall_min = fall_delay;
+    power.fall_max = fall_delay;
+    falls = power.req_falls;
+    rises = power.req_rises;
+    if (in_drain) begin
+      sink_hold = 1'b1;
+      queue_messages(0, 3 * lanes);
+      while (source_busy())
+        @(posedge clk);
+      write_reg(POWER_CTRL, 32'h0);
+      write_reg(POWER_CTRL, 32'h1);
+      check_reg(POWER_STATUS, 32'h305, 32'h307);
+      sink_hold = 1'b0;
+    end else begin
+      write_reg(POWER_CTRL, 32'h0);
+      while (power.req_falls == falls)
+        after_rising_hclk();
+      write_reg(POWER_CTRL, 32'h1);
+      if (fall_delay >= 8 && !power.good_high_since_req_fell)
+        fail($sformatf("pwr_sw_good fell before power-up was asked for (fall after %0d hclk cycles)", fall_delay + 1));
+    end
+    wait_state(STATE_ON);
+    if (power.req_falls != falls + 1 || power.req_rises != rises + 1)
+      fail($sformatf("pwr_sw_req fell %0d and rose %0d times in one power cycle", power.req_falls - falls,
+                     power.req_rises - rises));
+    else
+      $display("power_wait: good fell %0d hclk cycles after the request, power-up asked for in %s, request again %0.3f ns (%0.1f clk cycles) later",
+               fall_delay + 1, state_name, power.request_after_fall, power.request_after_fall / clk_period);
+  endtask
+
+  task automatic run_power_wait();
+    bring_up("egress_gap");
+    source_gap = 0;
+    sink_ready = 100;
+    enable(lower_lanes);
+    request_after_power_down(9, 1'b0);
+    request_after_power_down(9, 1'b0);
+    request_after_power_down(5, 1'b0);
+    request_after_power_down(13, 1'b0);
+    write_descriptors();
+    enable(upper_lanes);
+    request_after_power_down(9, 1'b1);
+    upper_on = 1'b1;
+    power.fall_min = 20;
+    power.fall_max = 60;
+    wait_done();
+    check_counters();
+  endtask
+
+  // orders held at the egress until they are complete, then sent with m_axis_tready high
+  localparam int COMPLETE_CYCLES = 1000;
+
+  task automatic release_complete(input string what);
+    int idle;
+    longint start;
+    while (source_busy())
+      @(posedge clk);
+    repeat (COMPLETE_CYCLES) @(posedge clk);
+    idle = idle_while_complete;
+    start = cycle;
+    complete_waiting = 1'b1;
+    sink_hold = 1'b0;
+    wait_done();
+    complete_waiting = 1'b0;
+    $display("egress_gap: %s out in %0d cycles, %0d idle", what, cycle - start, idle_while_complete - idle);
+  endtask
+
+  task automatic run_egress_gap();
+    bring_up("egress_gap");
+    source_gap = 0;
+    sink_ready = 100;
+
+    progress("six orders in one lane");
+    for (int lane = 0; lane < lanes; lane++) begin
+      enable(8'h1 << lane);
+      sink_hold = 1'b1;
+      queue_messages(0, 6);
+      release_complete($sformatf("six orders of lane %0d", lane));
+    end
+
+    // round robin sends every order to the same lane, the discarded messages to the others
+    for (int round = 0; round < 2; round++) begin
+      int open;
+      open = round == 0 ? 2 : lanes;
+      progress($sformatf("eight orders in one lane, each followed by %0d discarded messages", open - 1));
+      enable(8'((1 << open) - 1));
+      sink_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        queue_messages(6 + i, 1);
+        for (int k = 1; k < open; k++)
+          queue_messages(14, 1);
+      end
+      release_complete($sformatf("eight orders with %0d lanes open", open));
+    end
+    check_counters();
+  endtask
+
+  // Mean egress interval of 64-byte orders against a lane's 48 cycles an order. The lanes outpace the egress until
+  // their slots and assembly rings are full, about 25 orders a lane, so the window opens after 50 orders a lane.
+  task automatic run_lane_rate();
+    bring_up("lane_rate");
+    source_gap = 0;
+    sink_ready = 100;
+    for (int open = lanes; open >= lanes - 2; open--) begin
+      int first;
+      int window;
+      longint taken;
+      enable(8'((1 << open) - 1));
+      order_starts.delete();
+      record_starts = 1'b1;
+      source_repeat = 1'b1;
+      first = 50 * open;
+      window = 30 * open;
+      while (order_starts.size() <= first + window)
+        @(posedge clk);
+      source_repeat = 1'b0;
+      source_queue.delete();
+      record_starts = 1'b0;
+      wait_done();
+
+      // the ends of the window may fall anywhere in a lane's 48 cycles, so the window is allowed one more
+      taken = order_starts[first + window] - order_starts[first];
+      $display("lane_rate: %0d lanes, %0d orders in %0d cycles from cycle %0d, %0.2f cycles an order against %0.2f", open,
+               window, taken, order_starts[first], real'(taken) / window, 48.0 / open);
+      if (taken > longint'(window * 48 / open + 48))
+        fail($sformatf("%0d lanes open: %0d orders left in %0d cycles, %0.2f cycles an order, over the %0.2f of the lanes",
+                       open, window, taken, real'(taken) / window, 48.0 / open));
+    end
+    check_counters();
+  endtask
+
+  // one order of the largest values through each lane alone
+  task automatic run_latency_worst();
+    bring_up("latency_worst");
+    source_gap = 0;
+    sink_ready = 100;
+    for (int lane = 0; lane < lanes; lane++) begin
+      longint latency;
+      enable(8'h1 << lane);
+      wait_drained(all_lanes);
+      repeat (20) @(posedge clk);
+      egress_cycle[0] = -1;
+      queue_messages(0, 1);
+      wait_done();
+      latency = egress_cycle[0] - last_beat_cycle[0];
+      $display("latency_worst: lane %0d, %0d cycles", lane, latency);
+      if (egress_cycle[0] < 0 || latency > 48)
+        fail($sformatf("lane %0d: %0d cycles from the last ingress beat to the first egress beat, over 48", lane, latency));
+    end
+    check_counters();
+  endtask
+
   // a helper that cannot go on asks for the end of the run and waits there
   bit stop_request = 1'b0;
 
@@ -2253,6 +2461,36 @@ module otx_tb;
   initial
     if (is_run("xcheck")) begin
       run_xcheck();
+      finish_run();
+    end
+
+  initial
+    if (is_run("group_end")) begin
+      run_group_end();
+      finish_run();
+    end
+
+  initial
+    if (is_run("power_wait")) begin
+      run_power_wait();
+      finish_run();
+    end
+
+  initial
+    if (is_run("egress_gap")) begin
+      run_egress_gap();
+      finish_run();
+    end
+
+  initial
+    if (is_run("lane_rate")) begin
+      run_lane_rate();
+      finish_run();
+    end
+
+  initial
+    if (is_run("latency_worst")) begin
+      run_latency_worst();
       finish_run();
     end
 

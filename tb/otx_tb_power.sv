@@ -29,6 +29,11 @@ module otx_tb_power (
   realtime req_fell = 0.0;
   bit good_high_since_req_fell = 1'b0;
 
+  // shortest time from a fall of good to the next rise of the request, set by the bench from the clock periods
+  real request_wait_ns = 0.0;
+  realtime good_fell = -1.0;
+  real request_after_fall = -1.0;
+
   bit req_seen = 1'b0;
   int countdown = -1;
   int since_rise = 0;
@@ -46,9 +51,19 @@ module otx_tb_power (
   function automatic void set_good(input bit level);
     pwr_sw_good = level;
     good_changed = $realtime;
-    if (!level)
+    if (!level) begin
       good_high_since_req_fell = 1'b0;
+      good_fell = $realtime;
+    end
   endfunction
+
+  always @(posedge pwr_sw_req)
+    if (pwr_sw_req === 1'b1 && !pwr_sw_good && good_fell >= 0.0) begin
+      request_after_fall = $realtime - good_fell;
+      if (request_after_fall < request_wait_ns - 0.001)
+        fail($sformatf("pwr_sw_req rose %0.3f ns after pwr_sw_good fell, sooner than the wait in OFF allows (%0.3f ns)",
+                       request_after_fall, request_wait_ns));
+    end
 
   // the switch acts at the falling edge, away from the design's edge; an unknown request counts as low
   always @(negedge hclk) begin
