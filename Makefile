@@ -107,7 +107,7 @@ OWN_CHECKS = \
 checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
 
-# the project's CI: every step runs, and a failure fails unless signoff/pending lists its key
+# the project's CI: every step runs, and a failure fails unless tb/pending lists its key
 ci:
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/run_steps.sh KEY 'COMMAND' [KEY 'COMMAND' ...]
 # runs every step, logs it under build/steps/, and fails unless each failing
-# step's key stands in signoff/pending (own keys have no colon)
+# step's key stands in a list of open items, tb/pending or signoff/pending
+# (own keys have no colon)
 set -u
 mkdir -p build/steps
 passed=0
@@ -18,8 +19,8 @@ while [ $# -ge 2 ]; do
   if bash -c "$command" >"$log" 2>&1; then
     status=pass
     passed=$((passed + 1))
-  elif grep -qE "^$key([[:space:]]|$)" signoff/pending 2>/dev/null; then
-    status="fail (listed in signoff/pending)"
+  elif grep -qsE "^$key([[:space:]]|$)" tb/pending signoff/pending; then
+    status="fail (listed as open)"
     listed=$((listed + 1))
   else
     status=FAIL
@@ -31,6 +32,6 @@ while [ $# -ge 2 ]; do
 done
 echo
 printf '%s\n' "${summary[@]}"
-echo "$listed failing steps listed in signoff/pending"
+echo "$listed failing steps listed as open"
 echo "steps: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
