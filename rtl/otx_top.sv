@@ -47,13 +47,19 @@ module otx_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // lanes pair up in tiles; the bus, the requests, the status and the chain
-  // are registered once a pair, and every lane gets the same request to join
-  // latency
+  // lanes pair up in tiles. The bus and the slot flags are registered every
+  // second tile from the west strip, the lane status every second tile from
+  // the east strip, and every lane's requests as often as the farthest
+  // tile's. The beat chain is registered once, in the last pair of each half,
+  // so no lane is more than two register hops from the merge either way and
+  // every lane has the same request to join latency.
   localparam int HALF = LANES / 2;
   localparam int PAIRS = (HALF + 1) / 2;
-  localparam int CHAIN_LATENCY = 2 * PAIRS + 3;
-  localparam int STATUS_LOOP = 2 * PAIRS - 1;
+  localparam int REQUEST_STAGES = (HALF - 1) / 2;
+  localparam int STATUS_STAGES = (HALF - 1) / 2;
+  localparam int CHAIN_STAGES = 1;
+  localparam int CHAIN_LATENCY = REQUEST_STAGES + LANE_RESP_LATENCY + CHAIN_STAGES + 1;
+  localparam int STATUS_LOOP = REQUEST_STAGES + 1 + STATUS_STAGES;
   localparam int TICKET_STAGES = 1;
 
   // an upper transfer keeps dispatch busy until it has passed the bus
@@ -270,10 +276,10 @@ module otx_top
         );
       end
 
-      // requests westwards, held longer for the nearer pairs
+      // requests westwards
       otx_chain_stage #(
         .WIDTH(REQUEST_BITS),
-        .STAGES(PAIRS - 1 + pair)
+        .STAGES(REQUEST_STAGES)
       ) u_request_stage (
         .clk(half_clk),
         .rst(half_rst),
@@ -291,7 +297,8 @@ module otx_top
 
       otx_chain_stage #(
         .WIDTH(BEAT_BITS),
-        .INPUTS(CHAIN_INPUTS)
+        .INPUTS(CHAIN_INPUTS),
+        .STAGES((pair == PAIRS - 1) ? CHAIN_STAGES : 0)
       ) u_chain_stage (
         .clk(half_clk),
         .rst(half_rst),
@@ -304,7 +311,8 @@ module otx_top
   // lanes, west to east in each half
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int HALF_INDEX = lane / HALF;
-    localparam int PAIR = (lane % HALF) / 2;
+    localparam int TILE = lane % HALF;
+    localparam int PAIR = TILE / 2;
 
     logic                       lane_clk;
     logic                       lane_rst;
@@ -390,7 +398,7 @@ module otx_top
     // message status eastwards
     otx_chain_stage #(
       .WIDTH(STATUS_BITS),
-      .STAGES(PAIRS - 1 - PAIR)
+      .STAGES((HALF - 1 - TILE) / 2)
     ) u_message_stage (
       .clk(lane_clk),
       .rst(lane_rst),
