@@ -293,9 +293,9 @@ A lane shows ``msg_ready`` and the beat count of its head message (0 for a
 discarded one). The merge serves tickets in order. For the head ticket's lane it
 issues one beat request a cycle while it has credit, the last marked with
 ``req_last``. The lane answers each request a fixed number of cycles later
-with one beat on its chain port. The chain is registered every second lane
-tile and every lane's path to the merge has the same latency, so beats of
-consecutive messages never meet. The output FIFO is as deep as the credit loop
+with one beat on its chain port. The chain is registered once in each half of
+the lane row, in the tile nearest the merge, and every lane's path to the merge
+has the same latency, so beats of consecutive messages never meet. The output FIFO is as deep as the credit loop
 (12 entries or more), so the egress is never idle while a complete message
 waits. Every egress output is driven from a flip-flop at its pin.
 ``m_axis_tready`` drives only the load enable of that stage and the FIFO's read
