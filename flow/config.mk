@@ -61,8 +61,8 @@ export SETUP_SLACK_MARGIN = 0
 export OTX_FLOW_DIR = $(OTX_ROOT)/flow
 export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
 
-# the layout times the shift paths too, so that their hold is repaired; sign-off's modes hold
-# scan_en by case analysis
+# the layout times the shift paths too, so that their hold is repaired; sign-off's func and
+# upper_off hold scan_en at 0 by case analysis, and shift times it as an input
 export OTX_SCAN_EN_FREE = 1
 
 # clock tree: the project's own script, SLVT buffers; leaves of at most 20 sinks within 30 um, and a
