@@ -59,7 +59,7 @@ set_output_delay {*}$fabric_arrival -min 0 $fabric_outputs
 
 # scan_en reaches the registers of both clocks. It is timed against each clock's own registers at
 # half the period, and not from one clock to the other, because the tester changes it in step with
-# both clocks at the shift period; against the 680 ps crossing bound it read -3.19 ns at SS
+# both clocks at the shift period
 set_input_delay {*}$fabric_arrival -max [expr {0.5 * $shift_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
