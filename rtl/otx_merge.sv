@@ -57,6 +57,7 @@ module otx_merge
   localparam int TICKET_BITS = $clog2(TICKET_DEPTH + 4);
   localparam int UPPER_TICKET_BITS = $clog2(TICKET_DEPTH + 3);
   localparam int UPPER_BEAT_BITS = $clog2(FIFO_DEPTH + 2);
+  localparam int DROP_BITS = $clog2(TICKET_DEPTH + 1);
 
   // tickets pushed after the count that dispatch last saw: three at most
   // through the count registers and the stages between the units
@@ -72,7 +73,7 @@ module otx_merge
 
   // lane status
   logic [LANES-1:0]                      history_stale;
-  logic                                  last_now;
+  logic                                  first_now;
   logic                                  keep_ready;
   logic                                  load_ready;
   logic [BEAT_COUNT_BITS-1:0]            keep_beats;
@@ -96,16 +97,28 @@ module otx_merge
   logic                       current_dead;
   logic                       head_ready;
   logic                       head_empty;
+  logic                       head_dropped;
   logic                       head_single;
   logic                       head_double;
   logic [BEAT_COUNT_BITS-1:0] head_beats;
-  logic [STATUS_LOOP-1:0][LANES-1:0] last_history;
+  logic [STATUS_LOOP-1:0][LANES-1:0] first_history;
   logic                       credit_ok;
   issue_t                     issue;
   logic                       retire;
+  logic                       retire_dropped;
   logic                       start;
   logic                       step;
   logic                       load_current;
+  logic                       skip;
+  logic                       ticket_upper;
+
+  // discarded messages seen and not yet retired, per lane
+  logic [LANES-1:0]                  dropped_seen;
+  logic [LANES-1:0][DROP_BITS-1:0]   dropped;
+  logic [LANES-1:0][DROP_BITS-1:0]   dropped_up;
+  logic [LANES-1:0][DROP_BITS-1:0]   dropped_down;
+  logic [LANES-1:0]                  dropped_any;
+  logic [LANES-1:0]                  dropped_taken;
 
   // credits and requests in flight
   logic [CREDIT_BITS-1:0]     credit;
@@ -159,7 +172,7 @@ module otx_merge
     .rst(rst),
     .push(ticket_valid),
     .push_data(ticket_lane),
-    .pop(load_current),
+    .pop(load_current || skip),
     .head_data(ticket_head),
     .empty(tickets_empty),
     .count(ticket_count)
@@ -183,6 +196,7 @@ module otx_merge
     issue = '0;
     issue.lane = current_lane;
     retire = 1'b0;
+    retire_dropped = 1'b0;
     start = 1'b0;
     step = 1'b0;
     if (current_valid) begin
@@ -196,18 +210,16 @@ module otx_merge
           retire = 1'b1;
         end
       end else if (!current_started) begin
-        if (head_ready) begin
-          if (head_empty) begin
-            issue.request = 1'b1;
-            issue.last = 1'b1;
-            retire = 1'b1;
-          end else if (credit_ok) begin
-            issue.request = 1'b1;
-            issue.beat = 1'b1;
-            issue.last = head_single;
-            retire = head_single;
-            start = 1'b1;
-          end
+        // a discarded message was dropped by its lane and is only counted
+        if (head_dropped) begin
+          retire = 1'b1;
+          retire_dropped = 1'b1;
+        end else if (head_ready && !head_empty && credit_ok) begin
+          issue.request = 1'b1;
+          issue.beat = 1'b1;
+          issue.last = head_single;
+          retire = head_single;
+          start = 1'b1;
         end
       end else if (credit_ok) begin
         issue.request = 1'b1;
@@ -223,6 +235,15 @@ module otx_merge
     for (int lane = 0; lane < LANES; lane++) begin
       ticket_select[lane] = (ticket_head == LANE_BITS'(lane));
     end
+
+    // A discarded message right behind the current one is retired while the
+    // current one is still being requested, so it costs no request cycle.
+    // This is decided from registers alone: the current message has started
+    // and its next request is not its last, so the ticket FIFO is not popped
+    // for it. Upper tickets wait behind dead ones.
+    ticket_upper = (ticket_head >= LANE_BITS'(UPPER_FIRST));
+    skip = current_valid && current_started && !current_final && !current_dead && !tickets_empty
+           && |(dropped_any & ticket_select) && !(ticket_upper && (upper_flush || dead_pending));
   end
 
   always_ff @(posedge clk) begin
@@ -252,15 +273,16 @@ module otx_merge
     end
   end
 
-  // msg_ready of a lane is stale until its last request has gone round the
-  // status loop; the lane of the next cycle is known only late, so the
-  // status of both candidates is prepared
+  // A lane shows the first of its messages that has not started, so its
+  // status is stale until a first request has gone round the status loop;
+  // the lane of the next cycle is known only late, so the status of both
+  // candidates is prepared
   always_comb begin
     history_stale = '0;
     for (int k = 0; k < STATUS_LOOP; k++) begin
-      history_stale = history_stale | last_history[k];
+      history_stale = history_stale | first_history[k];
     end
-    last_now = issue.request && issue.last;
+    first_now = issue.request && !current_started;
 
     keep_ready = |(msg_ready & current_select & ~history_stale);
     load_ready = |(msg_ready & ticket_select & ~history_stale);
@@ -278,17 +300,20 @@ module otx_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_history <= '0;
+      first_history <= '0;
       head_ready <= 1'b0;
+      head_dropped <= 1'b0;
     end else begin
-      last_history[0] <= last_now ? current_select : '0;
+      first_history[0] <= first_now ? current_select : '0;
       for (int k = 1; k < STATUS_LOOP; k++) begin
-        last_history[k] <= last_history[k-1];
+        first_history[k] <= first_history[k-1];
       end
       if (load_current) begin
-        head_ready <= load_ready && !(last_now && (ticket_head == current_lane));
+        head_ready <= load_ready && !(first_now && (ticket_head == current_lane));
+        head_dropped <= |(dropped_any & ticket_select) && !(retire_dropped && (ticket_head == current_lane));
       end else begin
         head_ready <= keep_ready;
+        head_dropped <= |(dropped_any & current_select);
       end
     end
   end
@@ -304,6 +329,34 @@ module otx_merge
       head_empty <= (keep_beats == '0);
       head_single <= (keep_beats == BEAT_COUNT_BITS'(1));
       head_double <= (keep_beats == BEAT_COUNT_BITS'(2));
+    end
+  end
+
+  // A discarded message shows for exactly one cycle with no beats. That
+  // cycle is registered first, off the late lane status, and counts as
+  // seen from then on.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      dropped_taken[lane] = (retire_dropped && current_select[lane]) || (skip && ticket_select[lane]);
+      dropped_any[lane] = dropped_seen[lane] || dropped[lane] != '0;
+      dropped_up[lane] = dropped[lane] + 1'b1;
+      dropped_down[lane] = dropped[lane] - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst || (upper_flush && lane >= UPPER_FIRST)) begin
+        dropped_seen[lane] <= 1'b0;
+        dropped[lane] <= '0;
+      end else begin
+        dropped_seen[lane] <= msg_ready[lane] && msg_beats[lane] == '0;
+        case ({dropped_seen[lane], dropped_taken[lane]})
+          2'b10: dropped[lane] <= dropped_up[lane];
+          2'b01: dropped[lane] <= dropped_down[lane];
+          default: dropped[lane] <= dropped[lane];
+        endcase
+      end
     end
   end
 
@@ -437,7 +490,7 @@ module otx_merge
     upper_queued_up = upper_queued + 1'b1;
     upper_queued_down = upper_queued - 1'b1;
     upper_dead_down = upper_dead - 1'b1;
-    case ({ticket_valid && (ticket_lane >= LANE_BITS'(UPPER_FIRST)), retire && current_upper})
+    case ({ticket_valid && (ticket_lane >= LANE_BITS'(UPPER_FIRST)), (retire && current_upper) || (skip && ticket_upper)})
       2'b10: upper_queued_next = upper_queued_up;
       2'b01: upper_queued_next = upper_queued_down;
       default: upper_queued_next = upper_queued;

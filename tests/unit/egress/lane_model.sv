@@ -92,7 +92,7 @@ module otx_lane
   longint   last_release;
   beat_t    pipe [3];
 
-  // read by the testbench
+  // read by the testbench: the message that msg_ready shows
   int unsigned head_id;
   int          received_count;
   int          retired_count;
@@ -204,29 +204,46 @@ module otx_lane
       end
 
       // egress requests
+      // msg_ready and msg_beats show the first message that has not started;
+      // only that one may get a first request, and a discarded one gets none
       if (req_valid && req_lane == LANE_BITS'(LANE_ID)) begin
         int requests;
-        if (!msg_ready || ring.size() == 0) begin
-          $fatal(1, "lane %0d: request while msg_ready is low", LANE_ID);
+        if (ring.size() == 0) begin
+          $fatal(1, "lane %0d: request with no message", LANE_ID);
         end
-        requests = (ring[0].out_beats > 0) ? ring[0].out_beats : 1;
+        if (request_index == 0 && (!msg_ready || msg_beats != BEAT_COUNT_BITS'(ring[0].out_beats))) begin
+          $fatal(1, "lane %0d: request while msg_ready is low for message %0d", LANE_ID, ring[0].id);
+        end
+        if (ring[0].out_beats == 0) begin
+          $fatal(1, "lane %0d: request for discarded message %0d", LANE_ID, ring[0].id);
+        end
+        requests = ring[0].out_beats;
         if (req_last != (request_index == requests - 1)) begin
           $fatal(1, "lane %0d: request %0d of %0d for message %0d has req_last %0d", LANE_ID, request_index, requests, ring[0].id, req_last);
         end
-        if (ring[0].out_beats > 0) begin
-          fresh.valid = 1'b1;
-          fresh.data = beat_pattern(ring[0].id, request_index);
-          fresh.last = (request_index == requests - 1);
-          fresh.keep = fresh.last ? keep_of(ring[0].out_keep) : '1;
-          fresh.session = 5'(ring[0].session);
-        end
+        fresh.valid = 1'b1;
+        fresh.data = beat_pattern(ring[0].id, request_index);
+        fresh.last = (request_index == requests - 1);
+        fresh.keep = fresh.last ? keep_of(ring[0].out_keep) : '1;
+        fresh.session = 5'(ring[0].session);
         request_index++;
         if (req_last) begin
-          retire = (ring[0].out_beats == 0);
           void'(ring.pop_front());
           request_index = 0;
           retired_count++;
         end
+      end
+
+      // a discarded message is shown for one cycle and then dropped here
+      if (msg_ready && msg_beats == '0) begin
+        int shown;
+        shown = (request_index > 0) ? 1 : 0;
+        if (ring.size() <= shown || ring[shown].out_beats != 0) begin
+          $fatal(1, "lane %0d: shown discarded message lost", LANE_ID);
+        end
+        ring.delete(shown);
+        retire = 1'b1;
+        retired_count++;
       end
 
       // a beat leaves exactly three cycles after its request
@@ -238,13 +255,13 @@ module otx_lane
       pipe[1] = pipe[0];
       pipe[0] = fresh;
 
-      if (req_valid && req_lane == LANE_BITS'(LANE_ID) && req_last) begin
-        msg_ready <= 1'b0;
-      end else begin
-        msg_ready <= (ring.size() > 0) && (ring[0].done_at <= now);
+      begin
+        int shown;
+        shown = (request_index > 0) ? 1 : 0;
+        msg_ready <= (ring.size() > shown) && (ring[shown].done_at <= now);
+        msg_beats <= (ring.size() > shown) ? BEAT_COUNT_BITS'(ring[shown].out_beats) : '0;
+        head_id <= (ring.size() > shown) ? ring[shown].id : 0;
       end
-      msg_beats <= (ring.size() > 0) ? BEAT_COUNT_BITS'(ring[0].out_beats) : '0;
-      head_id <= (ring.size() > 0) ? ring[0].id : 0;
       slot_free <= (SLOTS - used_slots) >= SLOT_FREE_MIN;
       idle <= (ring.size() == 0) && !receiving && (used_slots == 0) && !pipe[0].valid && !pipe[1].valid;
       drop_pulse <= retire;

@@ -42,6 +42,12 @@ MUTANTS = [
     ("message_cut", "rtl/otx_dispatch.sv", "        message_cut <= 1'b1;", "        message_cut <= 1'b0;",
      "flush"),
     ("upper_busy", "rtl/otx_top.sv", BUSY, "localparam int BUSY_STAGES = 0;", "power_down"),
+    ("drop_skip", "rtl/otx_merge.sv", "skip = current_valid && current_started",
+     "skip = 1'b0 && current_valid && current_started", "drop_stream"),
+    ("drop_shown", "rtl/otx_merge.sv", "end else if (head_ready && !head_empty && credit_ok) begin",
+     "end else if (head_ready && credit_ok) begin", "drops"),
+    ("drop_flush", "rtl/otx_merge.sv", "if (rst || (upper_flush && lane >= UPPER_FIRST)) begin",
+     "if (rst) begin", "flush"),
 ]
 
 

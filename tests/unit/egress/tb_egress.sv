@@ -245,13 +245,16 @@ module tb_egress;
     end
   end
 
+  // msg_ready can stay high from one message to the next
   for (genvar lane = 0; lane < LANES; lane++) begin : g_watch
-    bit was_ready;
+    bit          was_ready;
+    int unsigned was_id;
     always @(posedge clk) begin
-      if (dut.g_lane[lane].u_lane.msg_ready && !was_ready) begin
+      if (dut.g_lane[lane].u_lane.msg_ready && (!was_ready || dut.g_lane[lane].u_lane.head_id != was_id)) begin
         ready_cycle[dut.g_lane[lane].u_lane.head_id] = cycle;
       end
       was_ready = dut.g_lane[lane].u_lane.msg_ready;
+      was_id = dut.g_lane[lane].u_lane.head_id;
     end
   end
 
@@ -493,28 +496,129 @@ module tb_egress;
     finish("order", 40000);
   endtask
 
+  // release messages held behind tready and count the idle cycles until
+  // count of them have left
+  task automatic release_stream(int count, output int idle);
+    int waited;
+    @(negedge clk);
+    ready_mode = 0;
+    stream_idle = 0;
+    expect_stream = 1'b1;
+    waited = 0;
+    while (delivered < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) fail("held messages did not leave");
+    end
+    expect_stream = 1'b0;
+    idle = stream_idle;
+  endtask
+
   task automatic test_same_lane();
+    int loop;
+    int idle;
+    int allowed;
+    int beats [$];
     start("same_lane");
+    loop = dut.STATUS_LOOP;
     power_up();
-    // every message of a lane is complete before the egress may take them,
-    // so the gaps left are those of the status loop
+
+    // messages at least the status loop plus two beats long follow one
+    // another with no idle cycle
     for (int lane = 0; lane < LANES; lane++) begin
       enable(LANES'(1) << lane);
       @(negedge clk);
       ready_mode = 2;
-      queue_random(15, 1, 3, 0, 1, 4, 1, 4);
+      for (int n = 0; n < 12; n++) begin
+        to_send.push_back(make_message($urandom_range(loop + 4, loop + 2), $urandom_range(4, 1), $urandom_range(4, 1)));
+      end
       wait_sent(4000);
       wait_cycles(60);
       last_tlast_cycle = 0;
+      release_stream(delivered + 12, idle);
+      if (idle != 0) fail($sformatf("lane %0d: %0d idle cycles between complete messages of one lane", lane, idle));
+      wait_quiet(4000);
+    end
+    if (gap_max != 0) fail($sformatf("gap of %0d cycles between messages of one lane", gap_max));
+
+    // a shorter message ends before its successor's status has come round
+    // the loop, which leaves at most loop + 2 - beats cycles after it
+    for (int lane = 0; lane < LANES; lane++) begin
+      enable(LANES'(1) << lane);
       @(negedge clk);
-      ready_mode = 0;
+      ready_mode = 2;
+      beats.delete();
+      for (int n = 0; n < 12; n++) begin
+        beats.push_back($urandom_range(loop + 1, 1));
+        to_send.push_back(make_message(beats[n], $urandom_range(4, 1), $urandom_range(4, 1)));
+      end
+      wait_sent(4000);
+      wait_cycles(60);
+      allowed = 0;
+      for (int n = 0; n < 11; n++) begin
+        allowed += loop + 2 - beats[n];
+      end
+      release_stream(delivered + 12, idle);
+      if (idle > allowed) fail($sformatf("lane %0d: %0d idle cycles after short messages, at most %0d allowed", lane, idle, allowed));
+      $display("     lane %0d: %0d idle cycles after short messages (%0d allowed)", lane, idle, allowed);
       wait_quiet(4000);
     end
     finish("same_lane", 4000);
+  endtask
 
-    // the lane's own low cycle plus the status loop
-    if (gap_max > 2 * ((LANES / 2 + 1) / 2) + 1) fail($sformatf("gap of %0d cycles between messages of one lane", gap_max));
-    $display("     largest gap between messages of one lane: %0d cycles", gap_max);
+  // orders held behind tready with a discarded message after each, on two
+  // lanes and on one; a discarded message takes no request cycle
+  task automatic test_drop_stream();
+    int loop;
+    int idle;
+    start("drop_stream");
+    loop = dut.STATUS_LOOP;
+    power_up();
+    for (int pass = 0; pass < 2; pass++) begin
+      enable(pass == 0 ? LANES'(3) : LANES'(1));
+      @(negedge clk);
+      ready_mode = 2;
+      for (int n = 0; n < 16; n++) begin
+        to_send.push_back(make_message(loop + 4, $urandom_range(4, 1), $urandom_range(4, 1)));
+        to_send.push_back(make_message(0, $urandom_range(4, 1), $urandom_range(4, 1)));
+      end
+      wait_sent(4000);
+      wait_cycles(100);
+      release_stream(delivered + 16, idle);
+      if (idle != 0) fail($sformatf("%0d idle cycles among orders with discarded messages between, %s", idle, pass == 0 ? "two lanes" : "one lane"));
+      wait_quiet(4000);
+    end
+    finish("drop_stream", 4000);
+    if (dropped != 32) fail($sformatf("%0d discarded messages, expected 32", dropped));
+  endtask
+
+  // orders held behind tready on random lane sequences, with runs of one
+  // lane and changes of lane in any order
+  task automatic test_lane_mix();
+    int loop;
+    int idle;
+    logic [LANES-1:0] mask;
+    start("lane_mix");
+    loop = dut.STATUS_LOOP;
+    power_up();
+    enable('1);
+    @(negedge clk);
+    ready_mode = 2;
+    for (int n = 0; n < 40; n++) begin
+      if ($urandom_range(2) == 0) begin
+        mask = $urandom_range(1) == 0 ? LANES'(1) << $urandom_range(LANES - 1) : LANES'($urandom);
+        if (mask == '0) begin
+          mask = LANES'(1);
+        end
+        enable(mask);
+      end
+      to_send.push_back(make_message($urandom_range(loop + 4, loop + 2), $urandom_range(4, 1), $urandom_range(4, 1)));
+      wait_sent(1000);
+    end
+    wait_cycles(100);
+    release_stream(delivered + 40, idle);
+    if (idle != 0) fail($sformatf("%0d idle cycles between complete messages", idle));
+    finish("lane_mix", 4000);
   endtask
 
   task automatic test_drops();
@@ -681,6 +785,27 @@ module tb_egress;
     wait_cycles(100);
     ready_mode = 1;
     ready_percent = 70;
+    wait_quiet(20000);
+
+    // a discarded upper message already shown to the merge, with its ticket
+    // behind a lower message that waits for credit, when the region is cut;
+    // the next message of that lane must still leave
+    power_up();
+    ready_mode = 2;
+    for (int n = 0; n < 3; n++) begin
+      enable(LANES'(1) << (n == 2 ? UPPER_FIRST : n));
+      to_send.push_back(make_message(n == 0 ? 40 : n == 1 ? 2 : 0, 5, 2));
+      wait_sent(1000);
+    end
+    wait_cycles(100);
+    if (dut.u_merge.dropped[UPPER_FIRST] == 0) fail("discarded upper message not shown before the fault");
+    power_fault();
+    wait_cycles(5);
+    power_up();
+    enable(LANES'(1) << UPPER_FIRST);
+    queue_random(4, 1, 4, 0, 5, 30, 2, 10);
+    wait_sent(4000);
+    ready_mode = 0;
     finish("flush", 20000);
     if (flushed == 0) fail("no upper message was flushed");
   endtask
@@ -792,6 +917,8 @@ module tb_egress;
     end
     if (name == "all" || name == "order") test_order();
     if (name == "all" || name == "same_lane") test_same_lane();
+    if (name == "all" || name == "drop_stream") test_drop_stream();
+    if (name == "all" || name == "lane_mix") test_lane_mix();
     if (name == "all" || name == "drops") test_drops();
     if (name == "all" || name == "backpressure") test_backpressure();
     if (name == "all" || name == "throughput") test_throughput();

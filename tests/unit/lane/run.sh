@@ -52,6 +52,10 @@ if build back tb_lane_back $back; then
     done
     check "back $case slow merge" "$out/obj_back/tb_lane_back" +case=tests/cases/lane/$case \
       +verilator+seed+7 +serve_delay=120 +request_gap=50
+    check "back $case back to back" "$out/obj_back/tb_lane_back" +case=tests/cases/lane/$case \
+      +verilator+seed+2 +render_gap=0 +request_gap=10 +serve_delay=0
+    check "back $case stalled merge" "$out/obj_back/tb_lane_back" +case=tests/cases/lane/$case \
+      +verilator+seed+1 +render_gap=0 +request_gap=0 +stall=1000
     check "back $case latency" "$out/obj_back/tb_lane_back" +case=tests/cases/lane/$case \
       +serial +render_gap=0 +request_gap=0 +serve_delay=0
   done

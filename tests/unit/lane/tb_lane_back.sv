@@ -121,6 +121,7 @@ module tb_lane_back;
   int    render_gap;
   int    request_gap;
   int    serve_delay;
+  int    stall;
   bit    serial;
   int    errors;
 
@@ -149,6 +150,9 @@ module tb_lane_back;
     end
     if (!$value$plusargs("serve_delay=%d", serve_delay)) begin
       serve_delay = 6;
+    end
+    if (!$value$plusargs("stall=%d", stall)) begin
+      stall = 0;
     end
     serial = $test$plusargs("serial");
     for (int i = 0; i < MAX_PAIRS; i++) begin
@@ -211,7 +215,8 @@ module tb_lane_back;
   end
 
   // merge stand-in, driven at the falling edge so that a request can
-  // follow msg_ready in the same cycle
+  // follow msg_ready in the same cycle and the next message can start right
+  // after the last request of the one before
   typedef struct {
     int           cycle;
     logic [255:0] data;
@@ -223,13 +228,12 @@ module tb_lane_back;
   beat_t beats_due [$];
   bit    serving = 1'b0;
   int    serve_message = 0;
+  int    shown_message = 0;
   int    requests_left = 0;
   int    beat_index = 0;
   int    wait_cycles = 0;
-  int    last_request_cycle = -10;
   int    ready_seen_cycle = -1;
-  bit    ready_before = 1'b0;
-  int    beats_before = 0;
+  bit    ready_kept = 1'b0;
   int    drops_seen = 0;
   int    beats_checked = 0;
   int    latency_min = 1000000;
@@ -263,12 +267,18 @@ module tb_lane_back;
         fail("beat outputs not zero without a request");
       end
 
-      // status protocol
-      if (now == last_request_cycle + 1 && msg_ready !== 1'b0) begin
-        fail("msg_ready high in the cycle after req_last");
+      // status protocol: msg_ready and msg_beats show the first message that
+      // has not started, and a discarded message shows for exactly one cycle
+      if (msg_ready) begin
+        if (shown_message >= message_count) begin
+          fail("msg_ready without a message left");
+        end else if (int'(msg_beats) != (message_length[shown_message] + 31) / 32) begin
+          fail($sformatf("message %0d: msg_beats %0d, expected %0d", shown_message, msg_beats,
+                         (message_length[shown_message] + 31) / 32));
+        end
       end
-      if (ready_before && msg_ready && now != last_request_cycle + 1 && int'(msg_beats) != beats_before) begin
-        fail("msg_beats changed while msg_ready was high");
+      if (ready_kept && !msg_ready) begin
+        fail("msg_ready fell before its message started");
       end
       if (drop_pulse) begin
         drops_seen++;
@@ -281,29 +291,33 @@ module tb_lane_back;
         req_lane = req_lane + 1'b1;
       end
 
-      if (!serving && msg_ready && now >= last_request_cycle + 2) begin
+      ready_kept = msg_ready;
+      if (msg_ready && msg_beats == '0) begin
+        ready_kept = 1'b0;
+        shown_message++;
+        messages_retired++;
+        ready_seen_cycle = -1;
+      end else if (!serving && msg_ready) begin
         if (ready_seen_cycle < 0) begin
           ready_seen_cycle = now;
-          if (serial && serve_message < message_count) begin
+          if (serial && shown_message < message_count) begin
             int latency;
-            latency = now - last_pair_cycle[serve_message];
+            latency = now - last_pair_cycle[shown_message];
             latency_min = latency < latency_min ? latency : latency_min;
             latency_max = latency > latency_max ? latency : latency_max;
           end
           wait_cycles = serve_delay > 0 ? $urandom_range(serve_delay) : 0;
+          if (stall > 0) begin
+            wait_cycles = $urandom_range(7) == 0 ? stall : 0;
+          end
         end
         if (wait_cycles == 0) begin
-          if (serve_message >= message_count) begin
-            fail("msg_ready without a message left");
-          end else begin
-            length = message_length[serve_message];
-            if (int'(msg_beats) != (length + 31) / 32) begin
-              fail($sformatf("message %0d: msg_beats %0d, expected %0d", serve_message, msg_beats,
-                             (length + 31) / 32));
-            end
-          end
           serving = 1'b1;
-          requests_left = msg_beats == '0 ? 1 : int'(msg_beats);
+          ready_kept = 1'b0;
+          serve_message = shown_message;
+          shown_message++;
+          ready_seen_cycle = -1;
+          requests_left = int'(msg_beats);
           beat_index = 0;
         end else begin
           wait_cycles--;
@@ -311,35 +325,27 @@ module tb_lane_back;
       end
 
       if (serving && (beat_index == 0 || $urandom_range(99) >= request_gap)) begin
+        beat_t due;
         req_valid = 1'b1;
         req_lane = LANE_BITS'(LANE_ID);
         req_last = requests_left == 1;
         length = message_length[serve_message];
-        if (length != 0) begin
-          beat_t due;
-          due.cycle = now + LANE_RESP_LATENCY;
-          due.data = expect_lines[message_line[serve_message] + beat_index];
-          due.last = requests_left == 1;
-          due.keep = due.last ? keep_for(length - 32 * beat_index) : '1;
-          due.session = 5'(message_session[serve_message]);
-          beats_due.push_back(due);
-        end
+        due.cycle = now + LANE_RESP_LATENCY;
+        due.data = expect_lines[message_line[serve_message] + beat_index];
+        due.last = requests_left == 1;
+        due.keep = due.last ? keep_for(length - 32 * beat_index) : '1;
+        due.session = 5'(message_session[serve_message]);
+        beats_due.push_back(due);
         beat_index++;
         requests_left--;
         if (requests_left == 0) begin
           serving = 1'b0;
-          last_request_cycle = now;
-          ready_seen_cycle = -1;
-          serve_message++;
           messages_retired++;
         end
       end else if (!serving || $urandom_range(1) == 0) begin
         req_valid = $urandom_range(3) == 0;
         req_last = $urandom_range(1) == 1;
       end
-
-      ready_before = msg_ready;
-      beats_before = int'(msg_beats);
     end
   end
 
