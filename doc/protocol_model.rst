@@ -118,7 +118,10 @@ conditions on observable state. It also leaves out:
 - message contents, ingress messages of more than one beat and egress
   messages of other lengths;
 - ``msg_ready`` as a level (it is one event per message, so the wait after
-  ``req_last`` is not checked);
+  ``req_last`` is not checked), and the RTL's showing of a lane's next message
+  from the first request of the one before;
+- the RTL's retirement of a discarded message's ticket without a grant, from
+  its one-cycle showing with 0 beats (the model grants it);
 - ``LANE_ENABLE`` changes, BIST, descriptor writes, ``rst_n`` and ``hresetn``;
 - more than one fault in a run, and more than three messages in flight.
 

@@ -225,7 +225,7 @@ ingress store          lane        12 slots of 5 words in the 64 x 256 ingress S
 flatten                lane        directory, descriptors and session text, 64-byte window, two fields a cycle, group walk, checks
 render                 lane        pipelined binary-to-decimal converter, price and text formatting, tag and SOH, pair packing
 assemble               lane        running offset, placement into a 96-byte staging window, 2 KB assembly ring, BodyLength, CheckSum, header and trailer
-lane egress            lane        reads the head message one beat per request and aligns it to the header
+lane egress            lane        shows its next message, reads each one beat per request and aligns it to the header
 BIST engine            lane        march test of the lane's three SRAMs
 egress chain, merge    VDD         chain of lane beats, ticket-ordered grant, credits, output FIFO, output register
 control                VDD         AHB-Lite slave on ``hclk``, crossings, registers, descriptor writes, power state machine, BIST control
@@ -289,8 +289,11 @@ a few values.
 Lane egress and merge
 ~~~~~~~~~~~~~~~~~~~~~
 
-A lane shows ``msg_ready`` and the beat count of its head message (0 for a
-discarded one). The merge serves tickets in order. For the head ticket's lane it
+A lane shows ``msg_ready`` and the beat count of its first message not yet
+started, so the next message of a lane is shown from the first request of the
+one before. A discarded message is shown for one cycle with 0 beats, and the
+merge counts it and retires its ticket without a request. The merge serves
+tickets in order. For the head ticket's lane it
 issues one beat request a cycle while it has credit, the last marked with
 ``req_last``. The lane answers each request a fixed number of cycles later
 with one beat on its chain port. The chain is registered once in each half of
