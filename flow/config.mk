@@ -101,6 +101,11 @@ export OTX_ECO_SURPLUS_SETUP ?= 8
 # left sign-off's worst hold at +6.65 ps
 export OTX_ECO_HOLD_SIGNOFF_MARGIN ?= 6.5
 
+# an end with no side pin is padded at its own pin only with this much setup at the fast corner: a
+# path that needs under 140 ps there keeps 100 ps at the slow one, which is about 1.7 times slower
+export OTX_ECO_HOLD_OWN_PIN_SETUP ?= 200
+export OTX_ECO_HOLD_ROUNDS ?= 3
+
 # port registers stand within this many ps of the mean clock arrival, after the tree and again on
 # the routed and extracted design
 export OTX_PORT_CLOCK_TOLERANCE = 10

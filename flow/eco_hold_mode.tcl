@@ -39,8 +39,8 @@ report_checks -path_delay min -format end -group_path_count 20
 # end that the end's longest path does not pass. At the end's own pin, a buffer cost the egress
 # registers behind m_axis_tready 23 ps of setup at the slow corner for 6 ps of hold at the fast one,
 # more than they had; the router's hold repair padded the shared trunk of that port with over two
-# thousand cells.
-if {$hold < $margin * 1e-12} {
+# thousand cells. A pad can leave another path of the same end the shorter one, so the pass repeats.
+for {set round 1} {$round <= $::env(OTX_ECO_HOLD_ROUNDS) && $hold < $margin * 1e-12} {incr round} {
   remove_fillers
   global_route -start_incremental
   set targets {}
@@ -55,6 +55,15 @@ if {$hold < $margin * 1e-12} {
       if {![string match */* $name] || [get_property $pin direction] ne "input" || $name in $long_pins} continue
       set target $name
       break
+    }
+    # an end whose one path is its longest takes the pad at its own pin where its setup at this corner
+    # has room for it many times over, as a register fed from an input port alone has
+    if {$target eq ""} {
+      set setup_slack [get_property $longest slack]
+      if {$setup_slack ne "" && $setup_slack > $::env(OTX_ECO_HOLD_OWN_PIN_SETUP)} {
+        set target $endpoint
+        puts "eco hold $view: $endpoint has one path, setup [format %.1f $setup_slack] ps here"
+      }
     }
     if {$target eq ""} {
       puts "eco hold $view: $endpoint short of hold by [format %.1f $need] ps, its short path is all on its longest"
@@ -79,7 +88,7 @@ if {$hold < $margin * 1e-12} {
   global_connect
   extract
   set hold [sta::worst_slack_cmd min]
-  puts "eco hold $view: $padded pins padded, hold [sta::format_time $hold 1] ps"
+  puts "eco hold $view: round $round, $padded pins padded, hold [sta::format_time $hold 1] ps"
   report_checks -path_delay min -format end -group_path_count 20
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
