@@ -58,7 +58,6 @@ module otx_merge
   localparam int UPPER_TICKET_BITS = $clog2(TICKET_DEPTH + 3);
   localparam int UPPER_BEAT_BITS = $clog2(FIFO_DEPTH + 2);
   localparam int DROP_BITS = $clog2(TICKET_DEPTH + 1);
-  localparam int HALF_COUNT_BITS = $clog2(TICKET_DEPTH / 2 + 4);
 
   // tickets pushed after the count that dispatch last saw: three at most
   // through the count registers and the stages between the units
@@ -83,21 +82,8 @@ module otx_merge
   // tickets
   logic [LANE_BITS-1:0]   ticket_head;
   logic                   tickets_empty;
-  logic [LANE_BITS-1:0]   even_head;
-  logic [LANE_BITS-1:0]   odd_head;
-  logic [LANE_BITS-1:0]   next_head;
-  logic                   even_empty;
-  logic                   odd_empty;
-  logic                   next_empty;
-  logic [HALF_COUNT_BITS-1:0] even_count;
-  logic [HALF_COUNT_BITS-1:0] odd_count;
-  logic [HALF_COUNT_BITS-1:0] even_count_seen;
-  logic [HALF_COUNT_BITS-1:0] odd_count_seen;
-  logic                   push_odd;
-  logic                   pop_odd_side;
-  logic                   pop_head;
-  logic                   pop_even;
-  logic                   pop_odd;
+  logic [TICKET_BITS-1:0] ticket_count;
+  logic [TICKET_BITS-1:0] ticket_count_seen;
 
   // message being served
   logic                       current_valid;
@@ -124,11 +110,6 @@ module otx_merge
   logic                       step;
   logic                       load_current;
   logic                       skip;
-  logic                       skip_next;
-  logic                       skip_ok;
-  logic [LANES-1:0]           next_select;
-  logic [LANES-1:0]           skippable;
-  logic                       next_upper;
   logic                       ticket_upper;
 
   // discarded messages seen and not yet retired, per lane
@@ -171,8 +152,6 @@ module otx_merge
   logic [UPPER_TICKET_BITS-1:0] upper_queued_next;
   logic [UPPER_TICKET_BITS-1:0] upper_queued_up;
   logic [UPPER_TICKET_BITS-1:0] upper_queued_down;
-  logic [UPPER_TICKET_BITS-1:0] upper_queued_down_two;
-  logic [1:0]                   upper_retired;
   logic [UPPER_TICKET_BITS-1:0] upper_dead_down;
   logic [UPPER_TICKET_BITS-1:0] upper_dead_next;
   logic                         dead_pending;
@@ -184,68 +163,28 @@ module otx_merge
   logic [UPPER_BEAT_BITS-1:0]   upper_beats_next;
   logic                         upper_in_line;
 
-  // ticket FIFOs
-  // Tickets alternate between two FIFOs, so the two oldest are both at a
-  // head and two discarded ones can be retired in one cycle.
+  // ticket FIFO
   otx_fifo #(
     .WIDTH(LANE_BITS),
-    .DEPTH(TICKET_DEPTH / 2)
-  ) u_tickets_even (
+    .DEPTH(TICKET_DEPTH)
+  ) u_tickets (
     .clk(clk),
     .rst(rst),
-    .push(ticket_valid && !push_odd),
+    .push(ticket_valid),
     .push_data(ticket_lane),
-    .pop(pop_even),
-    .head_data(even_head),
-    .empty(even_empty),
-    .count(even_count)
+    .pop(load_current || skip),
+    .head_data(ticket_head),
+    .empty(tickets_empty),
+    .count(ticket_count)
   );
-
-  otx_fifo #(
-    .WIDTH(LANE_BITS),
-    .DEPTH(TICKET_DEPTH / 2)
-  ) u_tickets_odd (
-    .clk(clk),
-    .rst(rst),
-    .push(ticket_valid && push_odd),
-    .push_data(ticket_lane),
-    .pop(pop_odd),
-    .head_data(odd_head),
-    .empty(odd_empty),
-    .count(odd_count)
-  );
-
-  always_comb begin
-    ticket_head = pop_odd_side ? odd_head : even_head;
-    next_head = pop_odd_side ? even_head : odd_head;
-    tickets_empty = pop_odd_side ? odd_empty : even_empty;
-    next_empty = pop_odd_side ? even_empty : odd_empty;
-    pop_head = load_current || skip;
-    pop_even = pop_odd_side ? skip_next : pop_head;
-    pop_odd = pop_odd_side ? pop_head : skip_next;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_odd <= 1'b0;
-      pop_odd_side <= 1'b0;
-    end else begin
-      push_odd <= push_odd ^ ticket_valid;
-      pop_odd_side <= pop_odd_side ^ (pop_head && !tickets_empty) ^ skip_next;
-    end
-  end
-
-  // the two counts are added in the compare stage, off the FIFOs' count paths
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      even_count_seen <= '0;
-      odd_count_seen <= '0;
+      ticket_count_seen <= '0;
       ticket_ready <= 1'b0;
     end else begin
-      even_count_seen <= even_count;
-      odd_count_seen <= odd_count;
-      ticket_ready <= (TICKET_BITS'(even_count_seen) + TICKET_BITS'(odd_count_seen)
-                       < TICKET_BITS'(TICKET_DEPTH - TICKET_MARGIN));
+      ticket_count_seen <= ticket_count;
+      ticket_ready <= (ticket_count_seen < TICKET_BITS'(TICKET_DEPTH - TICKET_MARGIN));
     end
   end
 
@@ -297,25 +236,14 @@ module otx_merge
       ticket_select[lane] = (ticket_head == LANE_BITS'(lane));
     end
 
-    // Discarded messages right behind the current one are retired while the
-    // current one is still being requested, two in a cycle, so they cost no
-    // request cycle. This is decided from registers alone: the current
-    // message will not be retired in this cycle, so the head is not popped
-    // for it. Before the current message has started, a count of its own
-    // lane may be its own. Upper tickets wait behind dead ones, and the
-    // second one must be of another lane, since a count may hold only one.
-    for (int lane = 0; lane < LANES; lane++) begin
-      next_select[lane] = (next_head == LANE_BITS'(lane));
-    end
+    // A discarded message right behind the current one is retired while the
+    // current one is still being requested, so it costs no request cycle.
+    // This is decided from registers alone: the current message has started
+    // and its next request is not its last, so the ticket FIFO is not popped
+    // for it. Upper tickets wait behind dead ones.
     ticket_upper = (ticket_head >= LANE_BITS'(UPPER_FIRST));
-    next_upper = (next_head >= LANE_BITS'(UPPER_FIRST));
-    skip_ok = current_valid && !current_dead
-              && (current_started ? !current_final : !head_dropped && !head_single);
-    skippable = current_started ? dropped_any : dropped_any & ~current_select;
-    skip = skip_ok && !tickets_empty && |(skippable & ticket_select)
-           && !(ticket_upper && (upper_flush || dead_pending));
-    skip_next = skip && !next_empty && |(skippable & next_select & ~ticket_select)
-                && !(next_upper && (upper_flush || dead_pending));
+    skip = current_valid && current_started && !current_final && !current_dead && !tickets_empty
+           && |(dropped_any & ticket_select) && !(ticket_upper && (upper_flush || dead_pending));
   end
 
   always_ff @(posedge clk) begin
@@ -409,8 +337,7 @@ module otx_merge
   // seen from then on.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      dropped_taken[lane] = (retire_dropped && current_select[lane]) || (skip && ticket_select[lane])
-                           || (skip_next && next_select[lane]);
+      dropped_taken[lane] = (retire_dropped && current_select[lane]) || (skip && ticket_select[lane]);
       dropped_any[lane] = dropped_seen[lane] || dropped[lane] != '0;
       dropped_up[lane] = dropped[lane] + 1'b1;
       dropped_down[lane] = dropped[lane] - 1'b1;
@@ -563,14 +490,9 @@ module otx_merge
     upper_queued_up = upper_queued + 1'b1;
     upper_queued_down = upper_queued - 1'b1;
     upper_dead_down = upper_dead - 1'b1;
-    upper_queued_down_two = upper_queued - UPPER_TICKET_BITS'(2);
-    upper_retired = {1'b0, (retire && current_upper) || (skip && ticket_upper)} + {1'b0, skip_next && next_upper};
-    case ({ticket_valid && (ticket_lane >= LANE_BITS'(UPPER_FIRST)), upper_retired})
-      3'b100: upper_queued_next = upper_queued_up;
-      3'b001: upper_queued_next = upper_queued_down;
-      3'b101: upper_queued_next = upper_queued;
-      3'b010: upper_queued_next = upper_queued_down_two;
-      3'b110: upper_queued_next = upper_queued_down;
+    case ({ticket_valid && (ticket_lane >= LANE_BITS'(UPPER_FIRST)), (retire && current_upper) || (skip && ticket_upper)})
+      2'b10: upper_queued_next = upper_queued_up;
+      2'b01: upper_queued_next = upper_queued_down;
       default: upper_queued_next = upper_queued;
     endcase
 
