@@ -592,6 +592,102 @@ module tb_egress;
     if (dropped != 32) fail($sformatf("%0d discarded messages, expected 32", dropped));
   endtask
 
+  // complete messages of one and two beats in one lane follow one another
+  // with no idle cycle
+  task automatic test_short_lane();
+    int idle;
+    int total;
+    start("short_lane");
+    power_up();
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      enable(LANES'(1) << lane);
+      @(negedge clk);
+      ready_mode = 2;
+      for (int n = 0; n < 40; n++) begin
+        to_send.push_back(make_message($urandom_range(2, 1), $urandom_range(4, 1), $urandom_range(4, 1)));
+      end
+      wait_sent(4000);
+      wait_cycles(100);
+      release_stream(delivered + 40, idle);
+      $display("     lane %0d: %0d idle cycles among short messages", lane, idle);
+      total += idle;
+      wait_quiet(4000);
+    end
+    if (total != 0) fail($sformatf("%0d idle cycles among short messages of one lane", total));
+    finish("short_lane", 4000);
+  endtask
+
+  // short orders of one lane, each with a discarded message right behind it
+  // in the same lane
+  task automatic test_drop_behind();
+    int loop;
+    int idle;
+    start("drop_behind");
+    loop = dut.STATUS_LOOP;
+    power_up();
+    enable(LANES'(1));
+    @(negedge clk);
+    ready_mode = 2;
+    for (int n = 0; n < 12; n++) begin
+      to_send.push_back(make_message(loop + 2, $urandom_range(4, 1), $urandom_range(4, 1)));
+      to_send.push_back(make_message(0, $urandom_range(4, 1), $urandom_range(4, 1)));
+    end
+    wait_sent(4000);
+    wait_cycles(100);
+    release_stream(delivered + 12, idle);
+    $display("     %0d idle cycles among orders with a discarded message behind each", idle);
+    if (idle != 0) fail($sformatf("%0d idle cycles among orders with a discarded message behind each", idle));
+    finish("drop_behind", 4000);
+  endtask
+
+  // discarded messages that complete while their ticket is already the
+  // current one, each with a message of the same lane right behind it
+  task automatic test_drop_lead();
+    start("drop_lead");
+    power_up();
+    enable(LANES'(1));
+    @(negedge clk);
+    ready_mode = 0;
+    for (int n = 0; n < 60; n++) begin
+      to_send.push_back(make_message(0, $urandom_range(24, 1), $urandom_range(4, 1)));
+      to_send.push_back(make_message($urandom_range(3, 1), $urandom_range(24, 1), $urandom_range(4, 1)));
+    end
+    wait_sent(8000);
+    finish("drop_lead", 8000);
+  endtask
+
+  // orders of one lane, each followed by a discarded message in every other
+  // lane, so that a run of discarded tickets sits between two orders
+  task automatic test_drop_run();
+    int loop;
+    int idle;
+    int unsigned orders [$];
+    start("drop_run");
+    loop = dut.STATUS_LOOP;
+    power_up();
+    enable('1);
+    @(negedge clk);
+    ready_mode = 2;
+    for (int n = 0; n < 112 / LANES; n++) begin
+      orders.push_back(next_id);
+      to_send.push_back(make_message(loop + 2, $urandom_range(4, 1), $urandom_range(4, 1)));
+      for (int lane = 1; lane < LANES; lane++) begin
+        to_send.push_back(make_message(0, $urandom_range(4, 1), $urandom_range(4, 1)));
+      end
+      wait_sent(1000);
+    end
+    wait_cycles(100);
+    foreach (orders[n]) begin
+      if (lane_of[orders[n]] != lane_of[orders[0]]) fail("orders of the discard run spread over lanes");
+    end
+    release_stream(delivered + 112 / LANES, idle);
+    $display("     %0d idle cycles among orders with %0d discarded messages between", idle, LANES - 1);
+    if (idle != 0) fail($sformatf("%0d idle cycles among orders with a run of %0d discarded messages between", idle, LANES - 1));
+    finish("drop_run", 4000);
+    if (dropped != 112 / LANES * (LANES - 1)) fail($sformatf("%0d discarded messages, expected %0d", dropped, 112 / LANES * (LANES - 1)));
+  endtask
+
   // orders held behind tready on random lane sequences, with runs of one
   // lane and changes of lane in any order
   task automatic test_lane_mix();
@@ -918,6 +1014,7 @@ module tb_egress;
     if (name == "all" || name == "order") test_order();
     if (name == "all" || name == "same_lane") test_same_lane();
     if (name == "all" || name == "drop_stream") test_drop_stream();
+    if (name == "all" || name == "drop_lead") test_drop_lead();
     if (name == "all" || name == "lane_mix") test_lane_mix();
     if (name == "all" || name == "drops") test_drops();
     if (name == "all" || name == "backpressure") test_backpressure();
@@ -928,6 +1025,10 @@ module tb_egress;
     if (name == "all" || name == "slot_free") test_slot_free();
     if (name == "all" || name == "ticket_full") test_ticket_full();
     if (name == "all" || name == "power_down") test_power_down();
+    // known misses, last so that every other test runs first
+    if (name == "all" || name == "short_lane") test_short_lane();
+    if (name == "all" || name == "drop_behind") test_drop_behind();
+    if (name == "all" || name == "drop_run") test_drop_run();
     if (failures == 0) begin
       $display("egress tests passed");
     end
