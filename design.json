@@ -82,12 +82,7 @@
       "+test=fault",
       "+test=bist",
       "+test=registers",
-      "+test=xcheck",
-      "+test=group_end",
-      "+test=power_wait",
-      "+test=egress_gap",
-      "+test=lane_rate",
-      "+test=latency_worst"
+      "+test=xcheck"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2370,6 +2370,14 @@ module otx_tb;
     $finish;
   endtask
 
+  // sign-off runs at most twelve simulations, so some of them go on to a second run, from both resets
+  task automatic next_run();
+    fork
+      core_reset();
+      fabric_reset();
+    join
+  endtask
+
   function automatic bit is_run(input string name);
     string wanted;
     wanted = "workload";
@@ -2401,6 +2409,8 @@ module otx_tb;
   initial
     if (is_run("latency")) begin
       run_latency();
+      next_run();
+      run_latency_worst();
       finish_run();
     end
 
@@ -2413,18 +2423,24 @@ module otx_tb;
   initial
     if (is_run("malformed")) begin
       run_malformed();
+      next_run();
+      run_group_end();
       finish_run();
     end
 
   initial
     if (is_run("offsets")) begin
       run_offsets();
+      next_run();
+      run_lane_rate();
       finish_run();
     end
 
   initial
     if (is_run("backpressure")) begin
       run_backpressure();
+      next_run();
+      run_egress_gap();
       finish_run();
     end
 
@@ -2437,6 +2453,8 @@ module otx_tb;
   initial
     if (is_run("power")) begin
       run_power();
+      next_run();
+      run_power_wait();
       finish_run();
     end
 
