@@ -229,6 +229,16 @@ are in this folder.
      - 0
      - 21,337.9
      - 133,668
+   * - 021 the repaired RTL laid out (``021-repaired-rtl.rst``)
+     - 5fa0d52
+     - GDS, whole sign-off run: in progress, 22 checks passed
+     - +1.64 (flow); sign-off +3.4 (``func``, ``upper_off``)
+     - 0
+     - +5.71 (flow); sign-off +4.94
+     - not read
+     - 0
+     - not read yet
+     - 140,774
 
 Analyses across runs
 --------------------
