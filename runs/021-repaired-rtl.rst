@@ -89,4 +89,43 @@ without it. The change was taken out, and the idle cycles stay a known miss.
 Whole sign-off run
 ------------------
 
-The whole sign-off run of commit 5fa0d52 had not ended when this record was written.
+``make signoff RECORD=1`` in a clean clone of commit 5fa0d52, with an empty
+build folder, rebuilt this layout (its ``6_final.def`` equal byte for byte to
+the experiment's) and its sign-off run ended in ``SIGNOFF FAIL otx: 26 passed;
+failed: clocks, constrained``:
+
+- ``clocks``: ``slew/func/TT: 61.119 ps (at most 60),
+  g_lane[2].u_lane.entry_data[252]$_DFF_P_/CLK; 5 of 29568 pins over``, the
+  same in ``shift``. The tree builder aims at 60 ps at SS, and one leaf in lane
+  2 ends above the limit at TT. Run 020 read 50.8 ps. Not mended here.
+- ``constrained``: ``crossings/shift: clk to hclk: no bound on the paths to
+  u_control.power_good_pin$_DFF_P_/SE ... and 204 more; hclk to clk: no bound
+  ... and 29360 more``. The false paths through ``scan_en`` between the clocks
+  override the crossing bound. The bound must be a ``set_max_delay
+  -ignore_clock_latency`` through ``scan_en`` instead. Not mended here.
+
+A first whole run on commit 5ca2066 had failed sign-off's ``design`` check on
+the bench's seventeen runs (``17 runs (at most 12)``) and was stopped; the
+five new runs now follow five others in the same simulation (commit 5fa0d52).
+
+Figures of the whole run (``runs/signoff.csv``):
+
+=============================================  =======================
+figure                                         run 021
+=============================================  =======================
+setup at SS, ``func`` / ``upper_off`` (ps)     +3.4 / +3.4
+setup at FF (ps)                               +88.9
+setup in ``shift`` at SS (ps)                  +418.8
+hold, worst (ps)                               +4.94 (FF, ``upper_off``)
+clock pin slew at TT (ps)                      61.1 (limit 60, missed)
+port registers from the mean (ps)              23.5
+static drop ``VDD`` / ``VDD_SW`` / ``VSS``     1.54 / 1.03 / 1.57%
+power at TT, total / clock network (mW)        147.18 / 24.95
+standard-cell area (um2), instances            22,382, 140,774
+SLVT share of the routed cells                 14.8%
+delay cells, all / SRAM inputs                 9,057 / 4,298
+``clk`` insertion at SS, min / mean / max      290.4 / 320.0 / 350.9 ps
+=============================================  =======================
+
+The own checks after the sign-off step were still running when this record was
+written.

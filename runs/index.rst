@@ -231,13 +231,13 @@ are in this folder.
      - 133,668
    * - 021 the repaired RTL laid out (``021-repaired-rtl.rst``)
      - 5fa0d52
-     - GDS, whole sign-off run: in progress, 22 checks passed
+     - GDS, whole sign-off run: SIGNOFF FAIL (clocks, constrained)
      - +1.64 (flow); sign-off +3.4 (``func``, ``upper_off``)
      - 0
      - +5.71 (flow); sign-off +4.94
      - not read
      - 0
-     - not read yet
+     - 22,382
      - 140,774
 
 Analyses across runs
