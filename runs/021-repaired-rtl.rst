@@ -101,8 +101,10 @@ failed: clocks, constrained``:
 - ``constrained``: ``crossings/shift: clk to hclk: no bound on the paths to
   u_control.power_good_pin$_DFF_P_/SE ... and 204 more; hclk to clk: no bound
   ... and 29360 more``. The false paths through ``scan_en`` between the clocks
-  override the crossing bound. The bound must be a ``set_max_delay
-  -ignore_clock_latency`` through ``scan_en`` instead. Not mended here.
+  override the crossing bound. A ``set_max_delay -ignore_clock_latency`` of
+  the shift period through ``scan_en`` passed ``constrained`` in an early run
+  on this layout's placed DEF, but failed its ``sdc`` check (``limits/shift:
+  set_max_delay: 5 (at most 0.68)``). Not mended here.
 
 A first whole run on commit 5ca2066 had failed sign-off's ``design`` check on
 the bench's seventeen runs (``17 runs (at most 12)``) and was stopped; the
