@@ -129,5 +129,7 @@ delay cells, all / SRAM inputs                 9,057 / 4,298
 ``clk`` insertion at SS, min / mean / max      290.4 / 320.0 / 350.9 ps
 =============================================  =======================
 
-The own checks after the sign-off step were still running when this record was
-written.
+Every other step of the run passed: 41 of 42, the equivalence check and every
+own check among them, with the gate-level scan shift, memory test, power-off
+and four-state runs of the final netlist, the SLVT share of the routed DEF and
+the top-level runs at 6 and 8 lanes.
