@@ -11,12 +11,9 @@ set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # functional operation: scan shift and test mode are off. The layout leaves scan_en free, so that
-# the shift paths get hold repair, and bounds it with a false path instead; shift.sdc times scan_en
-# as an input at its port budget.
+# the shift paths get hold repair, and bounds it below as shift.sdc does.
 set_case_analysis 0 [get_ports scan_mode]
-if {[info exists ::env(OTX_SCAN_EN_FREE)]} {
-  set_false_path -setup -from [get_ports scan_en]
-} else {
+if {![info exists ::env(OTX_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -78,6 +75,14 @@ set_output_delay {*}$core_arrival -max [expr {0.5 * $core_period}] $core_scan_ou
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
 set_output_delay {*}$fabric_arrival -max [expr {0.5 * $fabric_period}] $fabric_scan_out
 set_output_delay {*}$fabric_arrival -min 0 $fabric_scan_out
+
+# the layout times scan_en as shift.sdc does: within one core period from the clock's edge at its
+# pin to each SE pin, with no hold check
+if {[info exists ::env(OTX_SCAN_EN_FREE)]} {
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set_max_delay [expr {$core_period}] -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # rst_n is asynchronous and enters through its own synchronizer, so it is bounded to one core period
 # and has no hold check; its input delay only gives the timer a start point

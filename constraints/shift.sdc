@@ -8,8 +8,8 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# test mode on; scan_en is an ordinary input, so its paths to every scan flip-flop's SE pin and to
-# the power state machine's hold multiplexers are timed at its port budget
+# test mode on; scan_en is timed below, from its pin to every scan flip-flop's SE pin and to the
+# power state machine's hold multiplexers
 set_case_analysis 1 [get_ports scan_mode]
 
 source /opt/signoff/sdc.tcl
@@ -39,7 +39,7 @@ set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
 set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
 set core_inputs [concat \
   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid m_axis_tready}] \
-  [get_ports {scan_en scan_mode}] \
+  [get_ports scan_mode] \
   [delete_from_list [get_ports {scan_in[*]}] $fabric_scan_in]]
 set core_outputs [concat \
   [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}] \
@@ -57,13 +57,14 @@ set_input_delay {*}$fabric_arrival -min 0 $fabric_inputs
 set_output_delay {*}$fabric_arrival -max [expr {0.5 * $shift_period}] $fabric_outputs
 set_output_delay {*}$fabric_arrival -min 0 $fabric_outputs
 
-# scan_en reaches the registers of both clocks. It is timed against each clock's own registers at
-# half the period, and not from one clock to the other, because the tester changes it in step with
-# both clocks at the shift period
-set_input_delay {*}$fabric_arrival -max [expr {0.5 * $shift_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en reaches the registers of both clocks, so its paths from the one clock to the other are
+# crossings. It is bounded like them and like rst_n, in place of a port budget: one core period from
+# the clock's edge at its pin to each SE pin of either clock, and no hold check. The chip changes it
+# at least that long before a shift edge, and never within a clock edge's hold window (integration
+# notes, Scan)
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 680 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # rst_n is asynchronous and enters through its own synchronizer; it keeps the functional bound of
 # one core period and has no hold check. Its input delay only gives the timer a start point.

@@ -297,8 +297,16 @@ is powered up through the control port (``POWER_CTRL`` 1, then state ON in
 ``POWER_STATUS``), and ``pwr_sw_req`` and ``pwr_sw_good`` stay high from then
 on. Both clocks run at the shift period of 5.0 ns. ``scan_mode`` is set, then
 ``scan_en``, and the chains are shifted. The ``shift`` constraints hold
-``scan_mode`` at 1 and time ``scan_en`` as an input with half the shift
-period, so shift, capture and the turns between them are timed at 5.0 ns.
+``scan_mode`` at 1 and time shift and capture at 5.0 ns. ``scan_en`` reaches
+the registers of both clocks, so it is bounded as the crossings between
+``clk`` and ``hclk`` are: 680 ps from the clock's edge at its pin to every SE
+pin, with no hold check. The chip therefore changes ``scan_en`` at least
+0.68 ns before a shift edge and no sooner than 0.5 ns after one (over the
+clock tree's largest insertion, 0.35 ns at the slow corner, and the
+registers' hold window); the shift simulation of the final netlist checks
+that its own stimulus keeps to this. Inside the block ``scan_en`` runs through
+a tree of its own, built in the clock tree stage
+(``flow/scan_enable_tree.tcl``).
 The shift simulation of the final netlist (``make gate-scan``) passed through
 all 40 chains of run 016 in the own checks of the release's ``make signoff``.
 
@@ -356,7 +364,10 @@ exception                                       modes                         re
 ``clk`` to ``hclk`` and back bounded to         all                           handshake crossings hold their fields until
 680 ps, no hold check                                                         acknowledged
 ``scan_en`` and ``scan_mode`` at 0              ``func``, ``upper_off``       operation
-``scan_mode`` at 1                              ``shift``                     test mode, with ``scan_en`` timed
+``scan_mode`` at 1                              ``shift``                     test mode
+``scan_en`` bounded to 680 ps from its pin,     ``shift``                     reaches the registers of both clocks, so it
+no hold check                                                                 is bounded as the crossings are; the chip
+                                                                              changes it away from the clock edges
 clamp register set, region clock gate off       ``upper_off``                 ``VDD_SW`` off
 ==============================================  ============================  ===========================================
 

@@ -65,6 +65,14 @@ export OTX_SDC = $(OTX_ROOT)/constraints/func.sdc
 # upper_off hold scan_en at 0 by case analysis, and shift times it as an input
 export OTX_SCAN_EN_FREE = 1
 
+# scan_en's tree (flow/scan_enable_tree.tcl): leaves of at most 24 SE pins, at most 16 buffers on
+# each net above them
+export OTX_SCAN_EN_LEAF = 24
+export OTX_SCAN_EN_FANOUT = 16
+export OTX_SCAN_EN_LEAF_CELL = BUFx6f_ASAP7_75t_L
+export OTX_SCAN_EN_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
+export OTX_SCAN_EN_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+
 # clock tree: the project's own script, SLVT buffers; leaves of at most 20 sinks within 30 um, and a
 # slew aim of 60 ps at the slow corner (doc/spec.rst, Clocking). Cells carried 86 to 91% of release
 # 1.2's insertion at SS, and a buffer stood behind each clock gate: SLVT cells and gates sized to drive

@@ -143,7 +143,19 @@ dict for {name root} $sram_clocks {
     utl::error FLW 741 "no leaf of $root's tree for $name"
   }
   $pin connect $best
-  puts "cts: $name on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its driver"
+  # the SRAM's clock pin loads its leaf like several registers: the leaves that took one were the
+  # slowest at the clock pins (61.1 ps at the typical corner on run 021, over the bar of 60), so
+  # their driver goes one size up
+  set driver [[$best getFirstOutput] getInst]
+  set larger [dict create BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+  set driver_master [[$driver getMaster] getName]
+  if {[dict exists $larger $driver_master]} {
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster [dict get $larger $driver_master]]
+    $driver setDoNotTouch $kept
+  }
+  puts "cts: $name on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its driver, now [[$driver getMaster] getName]"
 }
 
 # scan chains again in the order of the tree's leaves: stitched by location before the tree, a chain
@@ -152,6 +164,10 @@ if {$::env(OTX_SCAN_ORDER) eq "leaf"} {
   source $::env(OTX_FLOW_DIR)/scan_order.tcl
   legalize
 }
+
+# scan_en's own tree, in place of the string of buffers that the placement's repair left it
+source $::env(OTX_FLOW_DIR)/scan_enable_tree.tcl
+legalize
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
