@@ -73,6 +73,32 @@ module scan_tb;
   always #(PERIOD / 2.0) clk = ~clk;
   assign hclk = clk;
 
+  // The shift constraints bound scan_en to 680 ps from the clock's edge at its pin and give it no
+  // hold check, so the bench, as the chip must, changes it at least SCAN_EN_SETUP before a rising
+  // edge and no sooner than SCAN_EN_HOLD after one (over the clock tree's largest insertion, 0.35 ns
+  // at the slow corner, and the registers' hold window). +scan_en_at_edge breaks the rule once.
+  localparam realtime SCAN_EN_SETUP = 0.68;
+  localparam realtime SCAN_EN_HOLD = 0.5;
+  realtime last_rise = -1.0e9;
+  realtime scan_en_change = -1.0e9;
+  int scan_en_misses = 0;
+  always @(posedge clk) begin
+    if ($realtime - scan_en_change < SCAN_EN_SETUP) begin
+      $error("scan_en changed %0.3f ns before a clock edge, under %0.2f ns", $realtime - scan_en_change,
+             SCAN_EN_SETUP);
+      scan_en_misses++;
+    end
+    last_rise = $realtime;
+  end
+  always @(scan_en) begin
+    scan_en_change = $realtime;
+    if ($realtime - last_rise < SCAN_EN_HOLD) begin
+      $error("scan_en changed %0.3f ns after a clock edge, under %0.2f ns", $realtime - last_rise,
+             SCAN_EN_HOLD);
+      scan_en_misses++;
+    end
+  end
+
   otx_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -211,7 +237,11 @@ module scan_tb;
           mismatches[chain]++;
       end
     end
+    if ($test$plusargs("scan_en_at_edge"))
+      @(posedge clk);
     scan_en = 1'b0;
+    after_edge(2);
+    failures += scan_en_misses;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit pass;
