@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # functional operation: scan shift and test mode are off. The layout leaves scan_en free, so that
-# the shift paths get hold repair, and bounds it below as shift.sdc does.
+# the shift paths get hold repair, and times it below.
 set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(OTX_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
@@ -76,12 +76,20 @@ set_output_delay {*}$core_arrival -min 0 $core_scan_out
 set_output_delay {*}$fabric_arrival -max [expr {0.5 * $fabric_period}] $fabric_scan_out
 set_output_delay {*}$fabric_arrival -min 0 $fabric_scan_out
 
-# the layout times scan_en as shift.sdc does: within one core period from the clock's edge at its
-# pin to each SE pin, with no hold check
+# scan_en in the layout: before the clock tree stage its setup is left out, so that placement and
+# its repair do not spend on the network that the stage replaces by a tree of its own
+# (flow/scan_enable_tree.tcl; timed there, they strung 1,369 buffers on it and left the routed
+# layout 57 ps further from setup). Later stages keep that false path with the constraints they
+# load, and repairs leave the tree alone; the final views time scan_en as shift.sdc does, within one
+# core period from the clock's edge at its pin to each SE pin, with no hold check.
 if {[info exists ::env(OTX_SCAN_EN_FREE)]} {
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_max_delay [expr {$core_period}] -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay 0 -clock clk [get_ports scan_en]
+    set_max_delay [expr {$core_period}] -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+  } else {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # rst_n is asynchronous and enters through its own synchronizer, so it is bounded to one core period

@@ -36,9 +36,9 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master_name]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
       lappend buffers $inst
-      set next [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
+      set next [expr {[regexp {^(INV|CKINV)} $master_name] ? !$inverted : $inverted}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pending [$out getNet] $next
