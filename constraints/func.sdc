@@ -79,9 +79,8 @@ set_output_delay {*}$fabric_arrival -min 0 $fabric_scan_out
 # scan_en in the layout: before the clock tree stage its setup is left out, so that placement and
 # its repair do not spend on the network that the stage replaces by a tree of its own
 # (flow/scan_enable_tree.tcl; timed there, they strung 1,369 buffers on it and left the routed
-# layout 57 ps further from setup). Later stages keep that false path with the constraints they
-# load, and repairs leave the tree alone; the final views time scan_en as shift.sdc does, within one
-# core period from the clock's edge at its pin to each SE pin, with no hold check.
+# layout 57 ps further from setup). From the clock tree stage on, the layout times it as shift.sdc
+# does: within one core period from the clock's edge at its pin to each SE pin, with no hold check.
 if {[info exists ::env(OTX_SCAN_EN_FREE)]} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_input_delay 0 -clock clk [get_ports scan_en]

@@ -169,8 +169,10 @@ if {$::env(OTX_SCAN_ORDER) eq "leaf"} {
 source $::env(OTX_FLOW_DIR)/scan_enable_tree.tcl
 legalize
 
-# port budgets follow the tree from here on
+# port budgets follow the tree from here on; scan_en, whose setup the placement's constraints left
+# out, is timed to its bound from here on
 set ::clock_tree_built 1
+unset_path_exceptions -setup -from [get_ports scan_en]
 read_sdc $::env(OTX_SDC)
 set_propagated_clock [all_clocks]
 source $::env(OTX_FLOW_DIR)/port_clocks.tcl

@@ -3,8 +3,12 @@
 # from a string of buffers about 2 ns long at the slow corner; shift.sdc bounds scan_en to one core
 # period from its pin. This replaces that network by a tree: leaves of at most OTX_SCAN_EN_LEAF
 # pins, cut from the pins of one supply domain by location, and levels of at most
-# OTX_SCAN_EN_FANOUT buffers above them, each buffer at the centre of what it drives. The tree's
-# cells and nets are kept from later repairs, which would string them again.
+# OTX_SCAN_EN_FANOUT buffers above them, each buffer at the centre of what it drives. The leaves and
+# their nets are kept from later repairs, which would string them again. The levels above them
+# cross the die and stay open to the repairs, which time scan_en to its bound from the clock tree
+# stage on: kept too, the port buffer's net reached two branch inputs at 0.5 ns at every corner,
+# over the limit of 0.32, and repaired for slew alone, with scan_en untimed, the tree reached its
+# last SE pin 67 ps after the bound.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_size $::env(OTX_SCAN_EN_LEAF)
@@ -91,8 +95,8 @@ foreach iterm [$top_net getITerms] {
 }
 $top setDoNotTouch 0
 $top swapMaster $port_master
-set kept_cells [list $top]
-set kept_nets [list $top_net]
+set kept_cells {}
+set kept_nets {}
 
 proc is_switched {inst} {
   set group [$inst getGroup]
@@ -121,7 +125,7 @@ set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set made 0
 # one buffer for each group, at the mean of its members, driving them; returns {x y inputpin} items
-proc drive_groups {groups master prefix} {
+proc drive_groups {groups master prefix keep_net} {
   upvar block block vdd vdd vss vss made made kept_cells kept_cells kept_nets kept_nets
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
@@ -153,8 +157,10 @@ proc drive_groups {groups master prefix} {
     set width [[$inst getMaster] getWidth]
     $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    lappend kept_cells $inst
-    lappend kept_nets $net
+    if {$keep_net} {
+      lappend kept_cells $inst
+      lappend kept_nets $net
+    }
     incr made
     lappend drivers [list $x $y [$inst findITerm A]]
   }
@@ -179,14 +185,14 @@ foreach domain {always switched} {
   set items [dict get $by_domain $domain]
   if {![llength $items]} continue
   set k [expr {int(ceil([llength $items] / double($leaf_size)))}]
-  set level [concat $level [drive_groups [cut_groups $items $k] $leaf_master "scan_en_leaf_$domain"]]
+  set level [concat $level [drive_groups [cut_groups $items $k] $leaf_master "scan_en_leaf_$domain" 1]]
 }
 set leaves [llength $level]
 set depth 1
 while {[llength $level] > $fanout} {
   incr depth
   set k [expr {int(ceil([llength $level] / double($fanout)))}]
-  set level [drive_groups [cut_groups $level $k] $branch_master "scan_en_branch_$depth"]
+  set level [drive_groups [cut_groups $level $k] $branch_master "scan_en_branch_$depth" 0]
 }
 foreach item $level {
   [lindex $item 2] connect $top_net
