@@ -124,7 +124,8 @@ proc cut_groups {items k} {
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set made 0
-# one buffer for each group, at the mean of its members, driving them; returns {x y inputpin} items
+# one buffer for each group, at the mean of its members, driving them on a net of another name (a
+# netlist may not give a cell and a wire one name); returns {x y inputpin} items
 proc drive_groups {groups master prefix keep_net} {
   upvar block block vdd vdd vss vss made made kept_cells kept_cells kept_nets kept_nets
   set dbu [$block getDbUnitsPerMicron]
@@ -134,7 +135,7 @@ proc drive_groups {groups master prefix keep_net} {
     set name "${prefix}_$index"
     incr index
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$inst findITerm Y] connect $net
     set sx 0.0
     set sy 0.0
