@@ -239,6 +239,16 @@ are in this folder.
      - 0
      - 22,382
      - 140,774
+   * - 022 ``scan_en`` bounded, with a tree of its own (``022-scan-enable-tree.rst``)
+     - 49d7a45
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +13.43 (flow); sign-off +12.5 (``func``), +18.0 (``upper_off``)
+     - 0
+     - +5.11 (flow); sign-off +3.49
+     - not read
+     - 0
+     - 22,400.5
+     - 140,865
 
 Analyses across runs
 --------------------
