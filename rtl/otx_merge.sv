@@ -118,6 +118,7 @@ module otx_merge
   logic [LANES-1:0][DROP_BITS-1:0]   dropped_up;
   logic [LANES-1:0][DROP_BITS-1:0]   dropped_down;
   logic [LANES-1:0]                  dropped_any;
+  logic [LANES-1:0]                  dropped_left;
   logic [LANES-1:0]                  dropped_taken;
 
   // credits and requests in flight
@@ -310,7 +311,9 @@ module otx_merge
       end
       if (load_current) begin
         head_ready <= load_ready && !(first_now && (ticket_head == current_lane));
-        head_dropped <= |(dropped_any & ticket_select) && !(retire_dropped && (ticket_head == current_lane));
+        // a lane may count more discarded messages than the one retired now,
+        // while it already shows the complete message behind them
+        head_dropped <= |(dropped_left & ticket_select);
       end else begin
         head_ready <= keep_ready;
         head_dropped <= |(dropped_any & current_select);
@@ -339,6 +342,7 @@ module otx_merge
     for (int lane = 0; lane < LANES; lane++) begin
       dropped_taken[lane] = (retire_dropped && current_select[lane]) || (skip && ticket_select[lane]);
       dropped_any[lane] = dropped_seen[lane] || dropped[lane] != '0;
+      dropped_left[lane] = dropped_seen[lane] || dropped[lane] > DROP_BITS'(dropped_taken[lane]);
       dropped_up[lane] = dropped[lane] + 1'b1;
       dropped_down[lane] = dropped[lane] - 1'b1;
     end
