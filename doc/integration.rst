@@ -304,10 +304,9 @@ pin, with no hold check. The chip therefore changes ``scan_en`` at least
 0.68 ns before a shift edge and no sooner than 0.5 ns after one (over the
 clock tree's largest insertion, 0.35 ns at the slow corner, and the
 registers' hold window); the shift simulation of the final netlist checks
-that its own stimulus keeps to this. This bound and the tree of its own that
-``scan_en`` runs through inside the block, built in the clock tree stage
-(``flow/scan_enable_tree.tcl``), came with layout run 022 (commit 49d7a45);
-release 1.2 held ``scan_en`` at 1 by case analysis in ``shift``.
+that its own stimulus keeps to this. Inside the block ``scan_en`` runs through
+a tree of its own, built in the clock tree stage
+(``flow/scan_enable_tree.tcl``).
 The shift simulation of the final netlist (``make gate-scan``) passed through
 all 40 chains of run 016 in the own checks of the release's ``make signoff``.
 

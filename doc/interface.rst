@@ -85,7 +85,9 @@ and abort is set only on the closing beat of a message cut by a power fault.
 Messages leave in the order in which their first beats were taken at the
 ingress, less discarded messages. Once a message has started, its beats follow
 with no idle cycle while ``m_axis_tready`` is high, and the next message follows
-with no idle beat when it is complete. A message cut by a power fault ends
+with no idle beat when it is complete and comes from another lane. Behind a
+message of the same lane, and behind discarded messages, idle cycles may come
+first. A message cut by a power fault ends
 with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1, which may follow
 the message's last beat after idle cycles.
 
