@@ -44,7 +44,7 @@ proc scan_loads {net} {
         lappend loads [list clamp $iterm]
       } elseif {[string match SDF* $master] && $pin eq "SI"} {
         lappend loads [list flop $iterm]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -441,7 +441,7 @@ dict for {chain flops} $assignment {
     [$clamp findITerm Y] disconnect
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [[$port_net getFirstOutput] getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       utl::error FLW 772 "scan_out\[$chain\] is driven by [$driver getName] ([[$driver getMaster] getName]), no buffer"
     }
     lappend old_nets [[[$driver findITerm A] getNet] getName]
@@ -468,7 +468,7 @@ dict for {chain flops} $assignment {
     # the port's old driver goes, and a buffer beside the last flop drives it
     set port_net [$tail getNet]
     set driver [[$port_net getFirstOutput] getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       utl::error FLW 770 "[$tail getName] is driven by [$driver getName] ([[$driver getMaster] getName]), no buffer"
     }
     lappend old_nets [[[$driver findITerm A] getNet] getName]
@@ -498,7 +498,7 @@ while {[llength $old_nets]} {
   if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
   set driver [lindex [$net getITerms] 0]
   set inst [$driver getInst]
-  if {![$driver isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+  if {![$driver isOutputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
   lappend old_nets [[[$inst findITerm A] getNet] getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net

@@ -121,7 +121,7 @@ proc tree_driver {net} {
   if {$driver eq "none" && $iterm ne "NULL"} {
     set inst [$iterm getInst]
     set in [input_net $inst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $in ne "NULL"} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && $in ne "NULL"} {
       set driver [tree_driver $in]
     } else {
       set driver [list pin $iterm]

@@ -23,7 +23,7 @@ foreach bterm [$block getBTerms] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       set flop $inst
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend cells "[$inst getName]:$master"
       set net [[$inst findITerm Y] getNet]
     } else {
