@@ -667,12 +667,12 @@ U64_LARGEST = (1 << 64) - 2
 I64_LARGEST = -((1 << 63) - 1)
 
 
-def seven_integers(rng, digits):
+def seven_integers(rng, digits, template=tpl.SEVEN_INTEGERS):
     values = {}
-    for f in tpl.SEVEN_INTEGERS.fields:
+    for f in template.fields:
         value = rng.randrange(10 ** (digits - 1), 10 ** digits)
         values[f.tag] = -value if f.type == I64 and rng.random() < 0.5 else value
-    return model.encode_message(tpl.SEVEN_INTEGERS, values)
+    return model.encode_message(template, values)
 
 
 def short_fix_order(case, digits):
@@ -709,6 +709,59 @@ def latency_worst():
     if len(model.text_value(sender)) != 16 or len(model.text_value(target)) != 16:
         raise AssertionError("session 29 does not have CompIDs of 16 characters")
     case.add(model.encode_message(tpl.SEVEN_INTEGERS, values), 29, 0xFFFFFFFE, reason=KEPT)
+    return case
+
+
+# runs of discarded messages in one lane, between 64-byte orders of six egress beats and one-byte messages of two
+
+DROP_IMAGE = model.descriptor_image([tpl.ORDER_FIRST, tpl.ONE_BYTE], tpl.GATEWAY_SESSIONS)
+DROP_SEGMENTS = 36
+
+
+def drop_kept(case, session, seq=None, short=False, digit=False):
+    if short:
+        message = model.encode_message(tpl.ONE_BYTE, {1: case.rng.randrange(10 if digit else 255)})
+        bounds = (33, 64)
+    else:
+        message = seven_integers(case.rng, 15, tpl.ORDER_FIRST)
+        bounds = (161, 192)
+    fix = case.add(message, session, seq, reason=KEPT)
+    if not bounds[0] <= len(fix) <= bounds[1]:
+        raise AssertionError(f"drop_order: message of {len(message)} bytes gives {len(fix)} FIX bytes")
+
+
+def drop_discarded(case):
+    rng = case.rng
+    session = rng.randrange(32)
+    if rng.random() < 0.6:
+        case.add(seven_integers(rng, 15, tpl.ORDER_FIRST)[:rng.randint(1, 7)], session, reason=SHORT)
+    else:
+        body = bytes(rng.randrange(256) for _ in range(rng.randrange(0, 25)))
+        case.add(model.encode_header(len(body), rng.randrange(3, 40)) + body, session, reason=BAD_TEMPLATE)
+
+
+def drop_order():
+    case = Case("drop_order", 1212, DROP_IMAGE)
+    rng = case.rng
+
+    # session 3: orders 100 to 102 and 104, one-byte messages 103 and 105, two discarded messages after 103
+    for seq in (100, 101, 102):
+        drop_kept(case, 3, seq)
+    drop_kept(case, 3, 103, short=True, digit=True)
+    for _ in range(2):
+        case.add(seven_integers(rng, 15, tpl.ORDER_FIRST)[:6], rng.choice([0, 1, 2, 4]), reason=SHORT)
+    drop_kept(case, 3, 104)
+    drop_kept(case, 3, 105, short=True, digit=True)
+    case.sequence[3] = 105
+
+    # segments of one to four kept messages, the last mostly of two beats, then two to four discarded messages
+    for _ in range(DROP_SEGMENTS):
+        kept = rng.choice([1, 2, 2, 3, 3, 4])
+        for index in range(kept):
+            short = rng.random() < (0.75 if index == kept - 1 else 0.4)
+            drop_kept(case, rng.randrange(32), short=short)
+        for _ in range(rng.choice([2, 2, 3, 4])):
+            drop_discarded(case)
     return case
 
 
@@ -780,6 +833,7 @@ CASES = {
     "egress_gap": egress_gap,
     "lane_rate": lane_rate,
     "latency_worst": latency_worst,
+    "drop_order": drop_order,
 }
 
 

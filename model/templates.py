@@ -282,6 +282,12 @@ SEVEN_INTEGERS = Template("SevenIntegers", 8, "D", 56, [
     Field(117, I64, 48),
 ])
 
+# the drop_order case: the same order and a one-byte message at templateIds 1 and 2, with one pair of CompIDs in
+# every session
+ORDER_FIRST = Template("SevenIntegersFirst", 1, "D", 56, SEVEN_INTEGERS.fields)
+ONE_BYTE = Template("OneByte", 2, "F", 1, [Field(1, U8, 0)])
+GATEWAY_SESSIONS = [Session("GW", "EX")] * 32
+
 
 def market_data(template_id, msg_type, words):
     """Group template whose entry takes one, two or three descriptor words."""

@@ -262,7 +262,8 @@ def test_template_rules_are_enforced():
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
-@pytest.mark.parametrize("name", ["workload", "latency", "mixed", "malformed", "offsets", "largest", "overflow"])
+@pytest.mark.parametrize("name", ["workload", "latency", "mixed", "malformed", "offsets", "largest", "overflow",
+                                  "drop_order"])
 def test_case_files_agree_with_model(name):
     folder = CASES / name
     desc = [int(line, 16) for line in (folder / "desc.hex").read_text().split()]

@@ -44,8 +44,9 @@ module otx_tb;
   string test = "workload";
   string case_root = "tests/cases";
   string case_name = "";
-  string runs [17] = '{"workload", "latency", "mixed", "malformed", "offsets", "backpressure", "resets", "power", "fault", "bist",
-                       "registers", "xcheck", "group_end", "power_wait", "egress_gap", "lane_rate", "latency_worst"};
+  string runs [18] = '{"workload", "latency", "mixed", "malformed", "offsets", "backpressure", "resets", "power", "fault", "bist",
+                       "registers", "xcheck", "group_end", "power_wait", "egress_gap", "lane_rate", "latency_worst",
+                       "drop_order"};
 
   // clocks and resets
   logic clk = 1'b0;
@@ -2343,6 +2344,96 @@ module otx_tb;
     check_counters();
   endtask
 
+  // A first beat held in the skid takes whichever lane is open when it leaves, so the lane is changed only once
+  // s_axis_tready is high after the last beat.
+  task automatic send_to_lane(input int lane, input int first, input int count);
+    longint limit;
+    enable(8'h1 << lane);
+    queue_messages(first, count);
+    limit = cycle + 200000;
+    while (source_busy())
+      @(negedge clk);
+    @(negedge clk);
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("case message %0d not placed in lane %0d in 200000 cycles", first + count - 1, lane));
+        stop_run();
+      end
+    end
+  endtask
+
+  function automatic int other_lane(input int avoid);
+    int lane;
+    lane = $urandom_range(lanes - 2, 0);
+    return lane >= avoid ? lane + 1 : lane;
+  endfunction
+
+  // The case comes in segments of kept messages and then a run of discarded ones. A run goes to one lane, away
+  // from the lane of the message before it. Of the kept messages behind it the last goes to the run's lane and the
+  // others to other lanes, so that lane shows its next message while tickets of other lanes lie between.
+  int drop_lane = 0;
+
+  task automatic send_segments(inout int next, input int segments);
+    for (int segment = 0; segment < segments && next < message_count; segment++) begin
+      int kept;
+      int run;
+      int lane;
+      kept = 0;
+      while (next + kept < message_count && expect_length[next + kept] != 0)
+        kept++;
+      run = 0;
+      while (next + kept + run < message_count && expect_length[next + kept + run] == 0)
+        run++;
+      lane = drop_lane;
+      for (int k = 0; k < kept; k++) begin
+        lane = k == kept - 1 ? drop_lane : other_lane(drop_lane);
+        send_to_lane(lane, next + k, 1);
+      end
+      next += kept;
+      if (run > 0) begin
+        drop_lane = other_lane(lane);
+        send_to_lane(drop_lane, next, run);
+        next += run;
+      end
+    end
+  endtask
+
+  task automatic run_drop_order();
+    int next;
+    bring_up("drop_order");
+    source_gap = 0;
+    source_noise = 1'b0;
+    sink_ready = 100;
+
+    progress("two discarded messages of lane 0 between messages of lane 1, egress held");
+    sink_hold = 1'b1;
+    send_to_lane(1, 0, 4);
+    send_to_lane(0, 4, 2);
+    send_to_lane(1, 6, 1);
+    send_to_lane(0, 7, 1);
+    repeat (3000) @(posedge clk);
+    sink_hold = 1'b0;
+    wait_done();
+
+    // three segments a round, held for the time a lane takes for six orders, then released with m_axis_tready
+    // high or at random
+    progress("runs of discarded messages, egress held and released");
+    next = 8;
+    drop_lane = 0;
+    for (int round = 0; next < message_count; round++) begin
+      sink_hold = 1'b1;
+      sink_ready = round % 2 == 0 ? 100 : 50;
+      send_segments(next, 3);
+      repeat (6 * 48) @(posedge clk);
+      sink_hold = 1'b0;
+      wait_done();
+    end
+    sink_ready = 100;
+    check_counters();
+    check_pass();
+  endtask
+
   // a helper that cannot go on asks for the end of the run and waits there
   bit stop_request = 1'b0;
 
@@ -2417,6 +2508,8 @@ module otx_tb;
   initial
     if (is_run("mixed")) begin
       run_mixed();
+      next_run();
+      run_drop_order();
       finish_run();
     end
 
@@ -2509,6 +2602,12 @@ module otx_tb;
   initial
     if (is_run("latency_worst")) begin
       run_latency_worst();
+      finish_run();
+    end
+
+  initial
+    if (is_run("drop_order")) begin
+      run_drop_order();
       finish_run();
     end
 
