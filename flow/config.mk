@@ -53,6 +53,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(OTX_ROOT)/flow/domains.tcl
+export PRE_RESIZE_TCL = $(OTX_ROOT)/flow/port_registers.tcl
+export OTX_PORT_REGISTER_REACH = 150
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
@@ -117,6 +119,10 @@ export OTX_ECO_HOLD_ROUNDS ?= 3
 # port registers stand within this many ps of the mean clock arrival, after the tree and again on
 # the routed and extracted design
 export OTX_PORT_CLOCK_TOLERANCE = 10
+
+# slew repair at global route keeps this share of each limit in hand, in percent: sign-off's
+# extraction read the far end of a 651 um net at 363 ps where the flow read 312 (limit 320, run 023)
+export OTX_GRT_SLEW_MARGIN = 20
 
 # routing and final report; the drop analysis is the project's own, fed at the bumps
 export PRE_FINAL_REPORT_TCL = $(OTX_ROOT)/flow/final_supplies.tcl

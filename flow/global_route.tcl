@@ -17,7 +17,7 @@ report_worst_slack -min -digits 1
 
 # repair on global-route parasitics; cells that repair adds join their domain before legalization
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
+repair_design -slew_margin $::env(OTX_GRT_SLEW_MARGIN) -verbose
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
