@@ -103,8 +103,8 @@ OWN_CHECKS = \
 	  clock_tree "$(MAKE) -f tools/otx.mk clock-tree" \
 	  clock_tree_bad "tests/cases/clock_tree_bad/expect_fail.sh" \
 	  resources_bad "tests/cases/resources_bad/expect_fail.sh" \
-	  lanes_6 "tb/run_lanes.sh 6 lane_rate latency_worst drop_order" \
-	  lanes_8 "tb/run_lanes.sh 8 lane_rate latency_worst drop_order"
+	  lanes_6 "tb/run_lanes.sh 6 lane_rate latency_worst egress_gap drop_order" \
+	  lanes_8 "tb/run_lanes.sh 8 lane_rate latency_worst egress_gap drop_order"
 
 checks:
 	scripts/run_steps.sh $(OWN_CHECKS)

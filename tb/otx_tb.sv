@@ -490,9 +490,13 @@ module otx_tb;
   bit gap_check = 1'b1;
   bit sink_in_reset = 1'b1;
 
-  // set by a run while every message outstanding is known to be complete inside the design
+  // set by a run while every message outstanding is known to be complete inside the design, with the idle cycles
+  // allowed before each message
   bit complete_waiting = 1'b0;
   int idle_while_complete = 0;
+  int idle_allowed = 0;
+  int idle_run = 0;
+  int idle_run_max = 0;
 
   // first egress beats of orders, kept while a run measures the rate
   bit record_starts = 1'b0;
@@ -684,10 +688,16 @@ module otx_tb;
         fail($sformatf("egress message %0d: a beat changed or was withdrawn before it was taken", outputs));
       if (gap_check && out_beats > 0 && m_axis_tready && m_axis_tvalid !== 1'b1)
         fail($sformatf("egress message %0d: idle cycle after beat %0d while m_axis_tready was high", outputs, out_beats));
-      if (complete_waiting && m_axis_tready && m_axis_tvalid !== 1'b1 && expect_queue.size() != 0) begin
+      if (m_axis_tvalid === 1'b1)
+        idle_run = 0;
+      else if (complete_waiting && m_axis_tready && expect_queue.size() != 0) begin
         idle_while_complete++;
-        fail($sformatf("egress idle with m_axis_tready high after egress message %0d, while %0d complete messages wait",
-                       outputs, expect_queue.size()));
+        idle_run++;
+        if (idle_run > idle_run_max)
+          idle_run_max = idle_run;
+        if (idle_run > idle_allowed)
+          fail($sformatf("egress idle %0d cycles with m_axis_tready high after egress message %0d, while %0d complete messages wait (%0d allowed)",
+                         idle_run, outputs, expect_queue.size(), idle_allowed));
       end
       if (m_axis_tvalid === 1'b1 && out_beats == 0 && expect_queue.size() == 0)
         fail($sformatf("egress message %0d: m_axis_tvalid high with no message outstanding", outputs));
@@ -2244,7 +2254,7 @@ module otx_tb;
   // orders held at the egress until they are complete, then sent with m_axis_tready high
   localparam int COMPLETE_CYCLES = 1000;
 
-  task automatic release_complete(input string what);
+  task automatic release_complete(input string what, input int allowed);
     int idle;
     longint start;
     while (source_busy())
@@ -2252,11 +2262,15 @@ module otx_tb;
     repeat (COMPLETE_CYCLES) @(posedge clk);
     idle = idle_while_complete;
     start = cycle;
+    idle_allowed = allowed;
+    idle_run = 0;
+    idle_run_max = 0;
     complete_waiting = 1'b1;
     sink_hold = 1'b0;
     wait_done();
     complete_waiting = 1'b0;
-    $display("egress_gap: %s out in %0d cycles, %0d idle", what, cycle - start, idle_while_complete - idle);
+    $display("egress_gap: %s out in %0d cycles, %0d idle, at most %0d in a row (%0d allowed)", what, cycle - start,
+             idle_while_complete - idle, idle_run_max, allowed);
   endtask
 
   task automatic run_egress_gap();
@@ -2269,10 +2283,11 @@ module otx_tb;
       enable(8'h1 << lane);
       sink_hold = 1'b1;
       queue_messages(0, 6);
-      release_complete($sformatf("six orders of lane %0d", lane));
+      release_complete($sformatf("six orders of lane %0d", lane), 0);
     end
 
-    // round robin sends every order to the same lane, the discarded messages to the others
+    // round robin sends every order to the same lane and the discarded messages to the others. The merge retires one
+    // discarded ticket a cycle, so an order may wait one idle cycle for each discarded message ahead of it.
     for (int round = 0; round < 2; round++) begin
       int open;
       open = round == 0 ? 2 : lanes;
@@ -2284,7 +2299,7 @@ module otx_tb;
         for (int k = 1; k < open; k++)
           queue_messages(14, 1);
       end
-      release_complete($sformatf("eight orders with %0d lanes open", open));
+      release_complete($sformatf("eight orders with %0d lanes open", open), open - 1);
     end
     check_counters();
   endtask
