@@ -124,6 +124,12 @@ export OTX_PORT_CLOCK_TOLERANCE = 10
 # extraction read the far end of a 651 um net at 363 ps where the flow read 312 (limit 320, run 023)
 export OTX_GRT_SLEW_MARGIN = 20
 
+# a net of more than 16 loads whose pins span more than 200 um (half the box's perimeter) is cut
+# into buffered halves at global route, since repair keeps it whole (flow/long_nets.tcl)
+export OTX_LONG_NET_LOADS = 16
+export OTX_LONG_NET_SPAN = 200
+export OTX_LONG_NET_BUFFER = BUFx12f_ASAP7_75t_L
+
 # routing and final report; the drop analysis is the project's own, fed at the bumps
 export PRE_FINAL_REPORT_TCL = $(OTX_ROOT)/flow/final_supplies.tcl
 export PWR_NETS_VOLTAGES =

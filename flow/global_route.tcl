@@ -17,7 +17,8 @@ report_worst_slack -min -digits 1
 
 # repair on global-route parasitics; cells that repair adds join their domain before legalization
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(OTX_GRT_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(OTX_GRT_SLEW_MARGIN) -case_ports -verbose
+source $::env(OTX_FLOW_DIR)/long_nets.tcl
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
