@@ -249,6 +249,16 @@ are in this folder.
      - 0
      - 22,400.5
      - 140,865
+   * - 023 the merge's retirement of discarded tickets mended (``023-repaired-merge.rst``)
+     - dae8f91
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +12.33 (flow); sign-off +13.8 (``func``), +11.0 (``upper_off``)
+     - 0
+     - +5.71 (flow); sign-off +1.64
+     - not read
+     - 0
+     - 22,344.1
+     - 139,663
 
 Analyses across runs
 --------------------
