@@ -11,7 +11,7 @@ ticket, ahead of every message of other lanes whose tickets lay between.
 that cycle (commit 7cbf28c). The testbench run ``drop_order`` failed on the
 merge before the change at 4, 6 and 8 lanes (``egress message 4 (case message
 6): byte 12 is 32, expected 31``) and passes on it. Run 023 is the layout that
-``make route`` builds from commit b1f33c1.
+``make route`` builds from commit dae8f91.
 
 Netlist
 -------
