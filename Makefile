@@ -119,9 +119,9 @@ ci:
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
 
-# free disk under build and free memory with swap, in GiB, that a whole make signoff needs. Release
-# 1.2's run filled about 30 GB of build folder, and sign-off at -j 4 peaked above 48 GB of memory, so it
-# needed swap. The figures leave a third more disk and a quarter more memory.
+# jobs of the sign-off run (at four its memory peaked above 48 GB); free disk under build and free
+# memory with swap, in GiB, that a whole make signoff needs
+SIGNOFF_JOBS ?= 2
 SIGNOFF_DISK_GB ?= 40
 SIGNOFF_MEMORY_GB ?= 60
 
@@ -137,6 +137,6 @@ signoff: signoff-resources
 	scripts/run_steps.sh \
 	  model_tests "python3 -m pytest model -q" \
 	  route "$(MAKE) route" \
-	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)" \
+	  signoff "signoff run $(SIGNOFF_CONFIG) --out build/signoff/otx -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)" \
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
