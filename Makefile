@@ -119,11 +119,13 @@ ci:
 	  equiv "$(MAKE) equiv" \
 	  $(OWN_CHECKS)
 
-# jobs of the sign-off run (at four its memory peaked above 48 GB); free disk under build and free
-# memory with swap, in GiB, that a whole make signoff needs
+# jobs of the sign-off run, and the free disk under build and free memory with swap, in GiB, that a
+# whole make signoff needs (runs/signoff-memory.rst): at two jobs the memory in use peaked at 37.9 GiB,
+# so 44 leaves a sixth more; at four it peaked above 48 GB, so more than two jobs need 60. Release
+# 1.2's whole run filled about 30 GB of build folder, run 023's at two jobs 11 GB.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_DISK_GB ?= 40
-SIGNOFF_MEMORY_GB ?= 60
+SIGNOFF_MEMORY_GB ?= $(if $(filter 1 2,$(SIGNOFF_JOBS)),44,60)
 
 signoff-resources:
 	mkdir -p build
