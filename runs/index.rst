@@ -266,7 +266,9 @@ Analyses across runs
 ``egress-setup.rst`` follows the setup misses at ``m_axis_tready`` through runs
 011 to 015. ``hold-repair-cost.rst`` sorts run 011's hold cells by class and
 records a trial of scan chains ordered by clock leaf, which run 016 takes into
-the flow.
+the flow. ``signoff-memory.rst`` gives the memory and time of a whole
+``make signoff`` at two jobs of sign-off on run 023, from which the memory
+figures of its resource check come.
 
 Gate-level runs
 ---------------
