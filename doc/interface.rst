@@ -86,8 +86,9 @@ Messages leave in the order in which their first beats were taken at the
 ingress, less discarded messages. Once a message has started, its beats follow
 with no idle cycle while ``m_axis_tready`` is high, and the next message follows
 with no idle beat when it is complete and comes from another lane. Behind a
-message of the same lane, behind two two-beat messages of which the first is
-of the same lane, and behind discarded messages, idle cycles may come first. A message cut by a power fault ends
+message of the same lane, behind messages of other lanes that take, together
+with the last message of the next message's lane, four beats or fewer (two at
+``LANES`` 4), and behind discarded messages, idle cycles may come first. A message cut by a power fault ends
 with a beat that has ``tlast`` 1, ``tkeep`` 0 and abort 1, which may follow
 the message's last beat after idle cycles.
 

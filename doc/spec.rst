@@ -300,9 +300,10 @@ with one beat on its chain port. The chain is registered once in each half of
 the lane row, in the tile nearest the merge, and every lane's path to the merge
 has the same latency, so beats of consecutive messages never meet. The output FIFO is as deep as the credit loop
 (12 entries or more), so the egress is not idle while a complete message of
-another lane waits. Behind a message of the same lane, behind two two-beat
-messages of which the first is of the same lane, and while the merge retires
-the tickets of discarded messages (one a cycle), it may be. Every egress output is driven from a flip-flop at its pin.
+another lane waits. Behind a message of the same lane, behind messages of
+other lanes that take, together with the last message of the waiting message's
+lane, four beats or fewer (two at ``LANES`` 4), and while the merge retires the
+tickets of discarded messages (one a cycle), it may be. Every egress output is driven from a flip-flop at its pin.
 ``m_axis_tready`` drives only the load enable of that stage and the FIFO's read
 pointer.
 
