@@ -114,14 +114,18 @@ module tb_egress;
   // idle cycles between messages of a stream, by the lane ahead
   int          gap_idle;
   int          previous_lane;
-  int          previous_beats;
-  int          older_lane;
-  int          older_beats;
   int          dropped_before;
   int          same_lane_idle;
   int          same_lane_pairs;
-  int          pair_idle;
-  int          pair_gaps;
+  int          short_idle;
+  int          short_gaps;
+  // lanes and beats of the messages that left in this release, in order
+  int          history_lane[$];
+  int          history_beats[$];
+  // the interface (Egress): idle cycles may come behind messages of other
+  // lanes that take, together with the last message of the next message's
+  // lane, four beats or fewer (two at LANES 4)
+  localparam int SHORT_BEATS = (LANES == 4) ? 2 : 4;
   int          other_lane_idle;
   int          drop_allowance;
   int          current_drops;
@@ -331,7 +335,8 @@ module tb_egress;
       open = 1'b0;
       last_upper_tlast_cycle = cycle;
       previous_lane = -1;
-      older_lane = -1;
+      history_lane.delete();
+      history_beats.delete();
       dropped_before = dropped;
       return;
     end
@@ -349,10 +354,9 @@ module tb_egress;
       void'(expected.pop_front());
       open = 1'b0;
       delivered++;
-      older_lane = previous_lane;
-      older_beats = previous_beats;
       previous_lane = lane;
-      previous_beats = open_message.out_beats;
+      history_lane.push_back(lane);
+      history_beats.push_back(open_message.out_beats);
       dropped_before = dropped;
       if (lane >= UPPER_FIRST) begin
         last_upper_tlast_cycle = cycle;
@@ -360,22 +364,36 @@ module tb_egress;
     end
   endtask
 
+  // beats of the last message of a lane in this release and of the messages
+  // after it, or -1 when the lane has none
+  function automatic int beats_since(int lane);
+    int sum;
+    sum = 0;
+    for (int k = history_lane.size() - 1; k >= 0; k--) begin
+      sum += history_beats[k];
+      if (history_lane[k] == lane) return sum;
+    end
+    return -1;
+  endfunction
+
   // with every message complete and tready high, a message may follow one of
-  // its own lane after idle cycles, and so may one behind two two-beat
-  // messages of which the first is of its lane; any other message of another
-  // lane may follow after at most one idle cycle for each discarded ticket
-  // between them
+  // its own lane after idle cycles, and so may one behind a short run: its
+  // lane's last message and the messages of other lanes after it take
+  // SHORT_BEATS beats or fewer; any other message of another lane may follow
+  // after at most one idle cycle for each discarded ticket between them
   task automatic check_gap(int unsigned id);
     int lane;
     int between;
+    int since;
     lane = lane_of.exists(id) ? lane_of[id] : -1;
     between = dropped - dropped_before;
+    since = beats_since(lane);
     if (lane == previous_lane) begin
       same_lane_idle += gap_idle;
       same_lane_pairs++;
-    end else if (older_lane == lane && older_beats == 2 && previous_beats == 2) begin
-      pair_idle += gap_idle;
-      pair_gaps++;
+    end else if (since >= 0 && since <= SHORT_BEATS) begin
+      short_idle += gap_idle;
+      short_gaps++;
     end else begin
       if (gap_idle > between) fail($sformatf("%0d idle cycles before message %0d of lane %0d, behind lane %0d with %0d discarded tickets between", gap_idle, id, lane, previous_lane, between));
       other_lane_idle += gap_idle;
@@ -473,7 +491,8 @@ module tb_egress;
     ready_percent = 100;
     expect_stream = 1'b0;
     previous_lane = -1;
-    older_lane = -1;
+    history_lane.delete();
+    history_beats.delete();
     dropped_before = 0;
     open = 1'b0;
     delivered = 0;
@@ -548,12 +567,13 @@ module tb_egress;
     stream_idle = 0;
     gap_idle = 0;
     previous_lane = -1;
-    older_lane = -1;
+    history_lane.delete();
+    history_beats.delete();
     dropped_before = dropped;
     same_lane_idle = 0;
     same_lane_pairs = 0;
-    pair_idle = 0;
-    pair_gaps = 0;
+    short_idle = 0;
+    short_gaps = 0;
     other_lane_idle = 0;
     drop_allowance = 0;
     current_drops = 0;
@@ -561,7 +581,7 @@ module tb_egress;
   endtask
 
   function automatic void print_stream(string what);
-    $display("     %s: %0d idle cycles behind %0d messages of the same lane, %0d behind %0d pairs of two-beat messages, %0d behind another lane with %0d discarded tickets between", what, same_lane_idle, same_lane_pairs, pair_idle, pair_gaps, other_lane_idle, drop_allowance);
+    $display("     %s: %0d idle cycles behind %0d messages of the same lane, %0d behind %0d short runs, %0d behind another lane with %0d discarded tickets between", what, same_lane_idle, same_lane_pairs, short_idle, short_gaps, other_lane_idle, drop_allowance);
   endfunction
 
   // release messages held behind tready until count of them have left
@@ -755,24 +775,36 @@ module tb_egress;
     finish("lane_mix", 4000);
   endtask
 
-  // 24 complete messages held behind tready, sent to the first lanes in turn,
-  // of b0 and b1 beats in turn, then released
-  task automatic send_turns(string what, int lanes, int b0, int b1);
+  // complete messages held behind tready, message n sent to lane lanes[n]
+  // with beats[n] beats, then released
+  task automatic send_pattern(string what, int lanes[$], int beats[$]);
     int unsigned first;
     @(negedge clk);
     ready_mode = 2;
     first = next_id;
-    for (int n = 0; n < 24; n++) begin
-      enable(LANES'(1) << (n % lanes));
-      to_send.push_back(make_message(n % 2 == 0 ? b0 : b1, $urandom_range(4, 1), $urandom_range(4, 1)));
+    foreach (lanes[n]) begin
+      enable(LANES'(1) << lanes[n]);
+      to_send.push_back(make_message(beats[n], $urandom_range(4, 1), $urandom_range(4, 1)));
       wait_sent(1000);
     end
     wait_cycles(300);
-    for (int n = 0; n < 24; n++) begin
-      if (lane_of[first + n] != n % lanes) fail($sformatf("message %0d went to lane %0d, not %0d", first + n, lane_of[first + n], n % lanes));
+    foreach (lanes[n]) begin
+      if (lane_of[first + n] != lanes[n]) fail($sformatf("message %0d went to lane %0d, not %0d", first + n, lane_of[first + n], lanes[n]));
     end
-    release_stream(what, delivered + 24);
+    release_stream(what, delivered + lanes.size());
     wait_quiet(4000);
+  endtask
+
+  // 24 complete messages held behind tready, sent to the first lanes in turn,
+  // of b0 and b1 beats in turn, then released
+  task automatic send_turns(string what, int lanes, int b0, int b1);
+    int lane_list[$];
+    int beat_list[$];
+    for (int n = 0; n < 24; n++) begin
+      lane_list.push_back(n % lanes);
+      beat_list.push_back(n % 2 == 0 ? b0 : b1);
+    end
+    send_pattern(what, lane_list, beat_list);
   endtask
 
   // two-beat messages on two lanes and on three lanes in turn, and two-beat
@@ -795,6 +827,27 @@ module tb_egress;
     send_turns("one beat, three lanes", 3, 1, 1);
     send_turns("one and two beats", 2, 1, 2);
     finish("one_beat", 4000);
+  endtask
+
+  // 16 releases of 24 complete messages of 1 to 4 beats, each on a random
+  // sequence over two lanes up to all of them
+  task automatic test_short_mix();
+    int lane_list[$];
+    int beat_list[$];
+    int open_lanes;
+    start("short_mix");
+    power_up();
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      lane_list.delete();
+      beat_list.delete();
+      open_lanes = $urandom_range(LANES, 2);
+      for (int n = 0; n < 24; n++) begin
+        lane_list.push_back($urandom_range(open_lanes - 1));
+        beat_list.push_back($urandom_range(4, 1));
+      end
+      send_pattern($sformatf("pattern %0d over %0d lanes", pattern, open_lanes), lane_list, beat_list);
+    end
+    finish("short_mix", 4000);
   endtask
 
   task automatic test_drops();
@@ -1101,6 +1154,8 @@ module tb_egress;
     if (name == "all" || name == "drop_run") test_drop_run();
     if (name == "all" || name == "lane_mix") test_lane_mix();
     if (name == "all" || name == "two_beat") test_two_beat();
+    if (name == "all" || name == "one_beat") test_one_beat();
+    if (name == "all" || name == "short_mix") test_short_mix();
     if (name == "all" || name == "drops") test_drops();
     if (name == "all" || name == "backpressure") test_backpressure();
     if (name == "all" || name == "throughput") test_throughput();
@@ -1110,8 +1165,6 @@ module tb_egress;
     if (name == "all" || name == "slot_free") test_slot_free();
     if (name == "all" || name == "ticket_full") test_ticket_full();
     if (name == "all" || name == "power_down") test_power_down();
-    // a known miss, run only by name (see README)
-    if (name == "one_beat") test_one_beat();
     if (failures == 0) begin
       $display("egress tests passed");
     end
